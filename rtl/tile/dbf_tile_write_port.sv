@@ -1,0 +1,143 @@
+// Write port into the shadow banks, with the coefficient and weight bank swaps.
+module dbf_tile_write_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clearing,
+  input  logic        clear_next,
+  input  logic [6:0]  clear_address_next,
+  input  logic [7:0]  position,
+  input  logic        wr_valid,
+  input  logic        wr_kind,
+  input  logic [5:0]  wr_addr,
+  input  logic [95:0] wr_data,
+  input  logic        wr_swap_weights,
+  input  logic        wr_swap_coefs,
+  output logic        coef_bank,            // active coefficient bank
+  output logic        coef_write_enable,
+  output logic [5:0]  coef_write_address,
+  output logic [63:0] coef_write_data,
+  output logic        weight_bank,          // weight macro read by the weighting
+  output logic [1:0]  weight_write_enable,
+  output logic [6:0]  weight_write_address,
+  output logic [47:0] weight_write_data
+);
+
+  localparam logic [7:0] CoefBoundary = 8'd16;   // first filter step of a frame
+  localparam logic [7:0] WeightChoice = 8'd208;  // 16 edges ahead of the frame's first psum
+  localparam logic [7:0] WeightSwitch = 8'd214;  // edge before the frame's first weight read
+
+  logic        transfer_valid;
+  logic        transfer_kind;
+  logic [5:0]  transfer_address;
+  logic [95:0] transfer_data;
+  logic        second_word;
+  logic        swap_weights;
+  logic        swap_coefs;
+  logic        coef_pending;
+  logic        weight_pending;
+  logic        weight_next_bank;
+
+  // CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_valid <= 1'b0;
+      swap_weights <= 1'b0;
+      swap_coefs <= 1'b0;
+    end else begin
+      transfer_valid <= wr_valid && !clearing;
+      swap_weights <= wr_swap_weights && !clearing;
+      swap_coefs <= wr_swap_coefs && !clearing;
+    end
+  end
+
+  // Transfers are at least four cycles apart, so the capture register holds through both weight words.
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      transfer_kind <= wr_kind;
+      transfer_address <= wr_addr;
+      transfer_data <= wr_data;
+    end
+  end
+
+  // COEFFICIENT WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_write_enable <= 1'b1;
+      coef_write_address <= 6'd0;
+      coef_write_data <= 64'd0;
+    end else if (clear_next) begin
+      coef_write_enable <= 1'b1;
+      coef_write_address <= clear_address_next[5:0];
+    end else if (transfer_valid && transfer_kind) begin
+      coef_write_enable <= 1'b1;
+      coef_write_address <= {!coef_bank, transfer_address[4:0]};
+      coef_write_data <= transfer_data[63:0];
+    end else begin
+      coef_write_enable <= 1'b0;
+    end
+  end
+
+  // WEIGHT WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_word <= 1'b0;
+    end else begin
+      second_word <= transfer_valid && !transfer_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_write_enable <= 2'b11;
+      weight_write_address <= 7'd0;
+      weight_write_data <= 48'd0;
+    end else if (clear_next) begin
+      weight_write_enable <= 2'b11;
+      weight_write_address <= clear_address_next;
+    end else if (transfer_valid && !transfer_kind) begin
+      weight_write_enable <= weight_bank ? 2'b01 : 2'b10;
+      weight_write_address <= {transfer_address, 1'b0};
+      weight_write_data <= transfer_data[47:0];
+    end else if (second_word) begin
+      weight_write_enable <= weight_bank ? 2'b01 : 2'b10;
+      weight_write_address <= {transfer_address, 1'b1};
+      weight_write_data <= transfer_data[95:48];
+    end else begin
+      weight_write_enable <= 2'b00;
+    end
+  end
+
+  // COEFFICIENT SWAP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_bank <= 1'b0;
+      coef_pending <= 1'b0;
+    end else if (position == CoefBoundary) begin
+      coef_bank <= coef_bank ^ (coef_pending || swap_coefs);
+      coef_pending <= 1'b0;
+    end else begin
+      coef_pending <= coef_pending || swap_coefs;
+    end
+  end
+
+  // WEIGHT SWAP
+  // The bank is chosen at WeightChoice but the reads change over only at the frame's first read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_next_bank <= 1'b0;
+      weight_pending <= 1'b0;
+      weight_bank <= 1'b0;
+    end else begin
+      if (position == WeightChoice) begin
+        weight_next_bank <= weight_next_bank ^ (weight_pending || swap_weights);
+        weight_pending <= 1'b0;
+      end else begin
+        weight_pending <= weight_pending || swap_weights;
+      end
+      if (position == WeightSwitch) begin
+        weight_bank <= weight_next_bank;
+      end
+    end
+  end
+
+endmodule
