@@ -1,0 +1,34 @@
+include = "signoff/dbf_tile.limits.toml"
+design = "designs/dbf_tile.json"
+patience = 3
+
+[files]
+synth = "build/dbf_tile/1_synth.v"
+odb = "build/dbf_tile/6_final.odb"
+gds = "build/dbf_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_tile_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after placement"

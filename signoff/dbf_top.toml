@@ -1,0 +1,49 @@
+include = "signoff/dbf_top.limits.toml"
+design = "designs/dbf_top.json"
+patience = 4
+
+[files]
+synth = "build/dbf_top/1_synth.v"
+odb = "build/dbf_top/6_final.odb"
+gds = "build/dbf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_top_shift.sdc"]
+
+[[macro]]
+name = "dbf_tile"
+lef = "build/dbf_tile/abstract/dbf_tile.lef"
+gds = "build/dbf_tile/6_final.gds"
+lib = { slow = "build/dbf_tile/abstract/dbf_tile_slow.lib", fast = "build/dbf_tile/abstract/dbf_tile_fast.lib", typical = "build/dbf_tile/abstract/dbf_tile_typical.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's scan flops are swapped in and its chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+reason = "outside reset pins, each synchronized into the domain it resets"

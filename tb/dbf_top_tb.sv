@@ -1,0 +1,1172 @@
+`timescale 1ns / 1ps
+
+module dbf_top_tb;
+
+  // SIZES
+  localparam int ELEMENTS = 32;
+  localparam int FRAMES = 128;
+  localparam int WINDOWS = FRAMES * 16;
+  localparam int TAGS = 64;
+  localparam int CONFIGS = 6;
+  localparam int PROGRAMS = 6;
+  localparam int PROGRAM_WORDS = 256;
+  localparam int ROUNDS_LIMIT = 24;
+  localparam int LOOP_LINES = 1 + ELEMENTS + (ROUNDS_LIMIT + 1) * ELEMENTS;
+
+  // TIMING
+  // The tiles see rst_n three edges after the top, the first psum_valid is E608, and beams
+  // follow psum by 6 edges, so the first beam_valid follows edge T0 + 617.
+  localparam int FIRST_BEAM = 3 + 608 + 6;
+  localparam int TILE_RESET_DELAY = 3;
+  localparam int CLEAR_EDGES = 128;
+  localparam int STEER_CLEAR_EDGES = 2048;
+  localparam int FRAME_EDGES = 256;
+  localparam int SAMPLE_OFFSET = 8;       // valid in the middle of each window
+  localparam int TX_LATENCY = 10;
+  localparam int RESET_SETTLE = 5;        // edges for a reset to reach every output register
+  localparam int INITIAL_RESET = 32;
+  localparam real PCLK_OFFSET_NS = 3.217;
+  localparam int APB_TIMEOUT = 600;       // pclk cycles, longer than the steering clear
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h000;
+  localparam logic [15:0] STATUS = 16'h004;
+  localparam logic [15:0] TONE_CONFIG = 16'h008;
+  localparam logic [15:0] TONE_STEP = 16'h00C;
+  localparam logic [15:0] LOOP_SHIFT = 16'h010;
+  localparam logic [15:0] TARGET_I = 16'h014;
+  localparam logic [15:0] TARGET_Q = 16'h018;
+  localparam logic [15:0] PASS_COUNT = 16'h01C;
+  localparam logic [15:0] UPDATE_COUNT = 16'h020;
+  localparam logic [15:0] ECC_INJECT_DATA = 16'h024;
+  localparam logic [15:0] ECC_INJECT_CHECK = 16'h028;
+  localparam logic [15:0] COEF_DATA_LO = 16'h02C;
+  localparam logic [15:0] COEF_DATA_HI = 16'h030;
+  localparam logic [15:0] COEF_COMMAND = 16'h034;
+  localparam logic [15:0] K_BASE = 16'h100;
+  localparam logic [15:0] R_BASE = 16'h180;
+  localparam logic [15:0] STEER_BASE = 16'h2000;
+
+  localparam logic [31:0] ENGINE_ENABLE = 32'h1;
+  localparam logic [31:0] CORR_ENABLE = 32'h2;
+  localparam logic [31:0] LOOP_ENABLE = 32'h4;
+  localparam logic [31:0] ENGINE_BUSY = 32'h01;
+  localparam logic [31:0] CLEAR_BUSY = 32'h02;
+  localparam logic [31:0] ECC_CORRECTED = 32'h04;
+  localparam logic [31:0] ECC_UNCORRECTABLE = 32'h08;
+  localparam logic [31:0] TAG_MISMATCH = 32'h10;
+  localparam logic [31:0] K_SATURATED = 32'h20;
+  localparam logic [31:0] STICKY_BITS = 32'h3C;
+  localparam logic [31:0] UNITY_GAIN = 32'h4000_0000;
+
+  // CASE FILES
+  localparam int CFG_ZERO = 0;
+  localparam int CFG_A = 1;
+  localparam int CFG_B = 2;
+  localparam int CFG_B2 = 3;
+  localparam int CFG_ECC = 4;
+  localparam int CFG_SAT = 5;
+  localparam int PROG_TABLE_A = 0;
+  localparam int PROG_TABLE_B = 1;
+  localparam int PROG_TABLE_B2 = 2;
+  localparam int PROG_ECC = 3;
+  localparam int PROG_SAT = 4;
+  localparam int PROG_LOOP = 5;
+  localparam logic [15:0] PROGRAM_END = 16'hFFFF;
+
+  string config_names[CONFIGS] = '{"zero", "a", "b", "b2", "ecc", "saturation"};
+  string program_names[PROGRAMS] = '{"table_a", "table_b", "table_b2", "ecc", "saturation", "loop"};
+
+  logic [767:0] element_windows [WINDOWS];
+  logic [39:0]  beam_expect [CONFIGS * FRAMES * TAGS];
+  logic [47:0]  programs [PROGRAMS * PROGRAM_WORDS];
+  logic [63:0]  coef_words [32];
+  logic [63:0]  loop_expect [LOOP_LINES];
+
+  // DUT
+  logic         clk = 1'b0;
+  logic         pclk = 1'b0;
+  logic         rst_n = 1'b0;
+  wire          presetn;
+  logic [31:0]  elem_valid = '0;
+  logic [383:0] elem_i = '0;
+  logic [383:0] elem_q = '0;
+  logic [103:0] tx_w_in = '0;
+  logic [103:0] tx_e_in = '0;
+  wire          beam_valid;
+  wire  [19:0]  beam_i;
+  wire  [19:0]  beam_q;
+  wire  [5:0]   beam_tag;
+  wire  [103:0] tx_w_out;
+  wire  [103:0] tx_e_out;
+  wire  [11:0]  scan_out;
+  wire          apb_psel;
+  wire          apb_penable;
+  wire          apb_pwrite;
+  wire  [15:0]  apb_paddr;
+  wire  [31:0]  apb_pwdata;
+  wire  [3:0]   apb_pstrb;
+  wire  [2:0]   apb_pprot;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  dbf_top dut (
+    .clk         (clk),
+    .pclk        (pclk),
+    .rst_n       (rst_n),
+    .presetn     (presetn),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (12'h000),
+    .scan_out    (scan_out),
+    .elem_valid  (elem_valid),
+    .elem_i      (elem_i),
+    .elem_q      (elem_q),
+    .beam_valid  (beam_valid),
+    .beam_i      (beam_i),
+    .beam_q      (beam_q),
+    .beam_tag    (beam_tag),
+    .tx_w_in     (tx_w_in),
+    .tx_e_in     (tx_e_in),
+    .tx_w_out    (tx_w_out),
+    .tx_e_out    (tx_e_out),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  dbf_apb_master #(
+    .PCLK_OFFSET_NS (PCLK_OFFSET_NS)
+  ) apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // CLOCKS
+  real period_ns = 0.943;
+  real clk_high_ns = 0.471;
+  real clk_low_ns = 0.472;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(PCLK_OFFSET_NS);
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // RUN STATE
+  string   test_name = "workload";
+  bit      failed = 1'b0;
+  longint  edge_count = 0;                // rising clk edges so far
+  longint  watchdog_edges = 100000;
+  int      rst_hold = INITIAL_RESET;      // edges still to drive rst_n low
+  logic    rst_drive = 1'b0;
+  longint  assert_edge = 1;               // first edge of the latest reset sampled low
+  longint  release_edge = -1;             // T0, the first edge sampled high after it
+  int      reset_count = 0;
+  int unsigned noise_state = 32'h2545_F491;
+
+  task automatic fail(input string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (test %s, edge %0d)", reason, test_name, edge_count);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  task automatic note(input string text);
+    $display("edge %0d: %s", edge_count, text);
+  endtask
+
+  function automatic logic [31:0] noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  function automatic bit in_reset_at(input longint k);
+    return k >= assert_edge && (assert_edge > release_edge || k < release_edge);
+  endfunction
+
+  // STIMULUS
+  logic [103:0] tx_w_history [64];
+  logic [103:0] tx_e_history [64];
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      tx_w_history[i] = '0;
+      tx_e_history[i] = '0;
+    end
+  end
+
+  function automatic logic [103:0] tx_word();
+    logic [103:0] word;
+    for (int part = 0; part < 3; part++)
+      word[32 * part +: 32] = noise();
+    word[103:96] = 8'(noise());
+    word[96] = noise() % 8 != 0;
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    longint sample_edge;
+    longint tile_edge;
+    longint window;
+    logic [31:0]  valid;
+    logic [767:0] samples;
+    logic [383:0] next_i;
+    logic [383:0] next_q;
+    logic [103:0] word;
+
+    edge_count++;
+    sample_edge = edge_count + 1;
+    if (edge_count > watchdog_edges)
+      fail("watchdog");
+
+    // reset
+    if (rst_hold > 0) begin
+      if (rst_drive)
+        assert_edge = sample_edge;
+      rst_drive = 1'b0;
+      rst_hold--;
+    end else if (!rst_drive) begin
+      rst_drive = 1'b1;
+      release_edge = sample_edge;
+      reset_count++;
+    end
+    rst_n <= rst_drive;
+
+    // element samples
+    // One valid per window after the clear. Junk valids during reset and during the tile
+    // clear must be ignored, and data on cycles without a valid is junk throughout.
+    for (int part = 0; part < 24; part++)
+      samples[32 * part +: 32] = noise();
+    valid = '0;
+    if (rst_drive && release_edge >= 0) begin
+      tile_edge = sample_edge - release_edge - TILE_RESET_DELAY;
+      if (tile_edge >= CLEAR_EDGES && (tile_edge - CLEAR_EDGES) % 16 == SAMPLE_OFFSET) begin
+        window = (tile_edge - CLEAR_EDGES) / 16;
+        if (window >= WINDOWS)
+          fail("element stream exhausted");
+        else
+          samples = element_windows[window];
+        valid = '1;
+      end else if (tile_edge >= 0 && tile_edge <= 100 && tile_edge % 16 == 5) begin
+        valid = noise();
+      end
+    end else if (!rst_drive && sample_edge >= assert_edge + 4 && sample_edge % 8 == 3) begin
+      valid = noise();
+    end
+    for (int e = 0; e < ELEMENTS; e++) begin
+      next_i[12 * e +: 12] = samples[24 * e + 12 +: 12];
+      next_q[12 * e +: 12] = samples[24 * e +: 12];
+    end
+    elem_valid <= valid;
+    elem_i <= next_i;
+    elem_q <= next_q;
+
+    // transmit bus
+    // A word enters at the edge that launches it onto the port, so the ten register stages
+    // of a column put it on the output after the tenth edge from here.
+    word = tx_word();
+    tx_w_history[edge_count % 64] = word;
+    tx_w_in <= word;
+    word = tx_word();
+    tx_e_history[edge_count % 64] = word;
+    tx_e_in <= word;
+  end
+
+  // BEAM CHECKER
+  // Every complete frame must equal one configuration of the allowed list, at or after the
+  // one reached so far, so a table goes live in one frame and never mixes.
+  int         allowed [16];
+  int         allowed_count = 1;
+  int         allowed_position = 0;
+  int         frames_in_config = 0;
+  int         frames_checked = 0;
+  logic [39:0] frame_samples [TAGS];
+  int         frame_fill = 0;
+  longint     beam_valid_count = 0;
+  bit         measuring = 1'b0;
+  longint     measure_first = -1;
+  longint     measure_last = -1;
+  longint     measure_count = 0;
+
+  initial begin
+    for (int i = 0; i < 16; i++)
+      allowed[i] = CFG_ZERO;
+    for (int t = 0; t < TAGS; t++)
+      frame_samples[t] = '0;
+  end
+
+  function automatic logic [39:0] expected_beam(input int config_id, input int frame, input int tag);
+    if (config_id == CFG_ZERO)
+      return '0;
+    return beam_expect[(config_id * FRAMES + frame) * TAGS + tag];
+  endfunction
+
+  function automatic int first_mismatch(input int config_id, input int frame);
+    for (int t = 0; t < TAGS; t++)
+      if (frame_samples[t] !== expected_beam(config_id, frame, t))
+        return t;
+    return -1;
+  endfunction
+
+  function automatic int mismatch_count(input int config_id, input int frame);
+    int count;
+    count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (frame_samples[t] !== expected_beam(config_id, frame, t))
+        count++;
+    return count;
+  endfunction
+
+  task automatic classify_frame(input int frame);
+    int position;
+    int tag;
+    if (frame >= FRAMES) begin
+      fail("beam expectations exhausted");
+      return;
+    end
+    for (position = allowed_position; position < allowed_count; position++)
+      if (first_mismatch(allowed[position], frame) < 0)
+        break;
+    if (position == allowed_count) begin
+      for (int p = allowed_position; p < allowed_count; p++) begin
+        tag = first_mismatch(allowed[p], frame);
+        $display("beam frame %0d against configuration %s: %0d of 64 tags differ, first tag %0d is %h, expected %h",
+                 frame, config_names[allowed[p]], mismatch_count(allowed[p], frame), tag, frame_samples[tag],
+                 expected_beam(allowed[p], frame, tag));
+      end
+      for (int t = 0; t < TAGS; t++)
+        if (frame_samples[t] !== expected_beam(allowed[allowed_count - 1], frame, t))
+          $display("  tag %0d: %h, configuration %s expects %h, configuration %s expects %h", t, frame_samples[t],
+                   config_names[allowed[allowed_position]], expected_beam(allowed[allowed_position], frame, t),
+                   config_names[allowed[allowed_count - 1]], expected_beam(allowed[allowed_count - 1], frame, t));
+      fail($sformatf("beam frame %0d matches no allowed configuration", frame));
+      return;
+    end
+    if (position != allowed_position) begin
+      $display("beam frame %0d: configuration %s live", frame, config_names[allowed[position]]);
+      allowed_position = position;
+      frames_in_config = 0;
+    end
+    frames_in_config++;
+    frames_checked++;
+  endtask
+
+  task automatic check_beams(input longint k);
+    longint first;
+    longint offset;
+    int tag;
+    bit expect_valid;
+
+    if (in_reset_at(k)) begin
+      frame_fill = 0;
+      allowed[0] = CFG_ZERO;
+      allowed_count = 1;
+      allowed_position = 0;
+      frames_in_config = 0;
+      if (k >= assert_edge + RESET_SETTLE && beam_valid !== 1'b0)
+        fail("beam_valid high during rst_n");
+      return;
+    end
+
+    first = release_edge + FIRST_BEAM;
+    offset = k - first;
+    expect_valid = offset >= 0 && offset % 4 == 0;
+    if (beam_valid !== expect_valid) begin
+      fail($sformatf("beam_valid is %b, expected %b (%0d edges after T0)", beam_valid, expect_valid, k - release_edge));
+      return;
+    end
+    if (!expect_valid)
+      return;
+
+    beam_valid_count++;
+    if (measuring) begin
+      if (measure_first < 0)
+        measure_first = k;
+      measure_last = k;
+      measure_count++;
+    end
+    tag = int'((offset / 4) % TAGS);
+    if (beam_tag !== 6'(tag)) begin
+      fail($sformatf("beam_tag is %0d, expected %0d", beam_tag, tag));
+      return;
+    end
+    if (tag == 0)
+      frame_fill = 0;
+    if (frame_fill == tag) begin
+      frame_samples[tag] = {beam_i, beam_q};
+      frame_fill++;
+    end
+    if (tag == TAGS - 1 && frame_fill == TAGS) begin
+      classify_frame(int'(offset / FRAME_EDGES));
+      frame_fill = 0;
+    end
+  endtask
+
+  // TRANSMIT BUS CHECKER
+  // Outputs are idle once a reset has settled and until words that entered after it can
+  // arrive, and equal the inputs of exactly 10 edges before from 14 edges after T0.
+  function automatic int tx_delay_of(input longint k, input logic [103:0] out, input bit west);
+    for (int delay = 1; delay < 48; delay++)
+      if (out === (west ? tx_w_history[(k - delay) % 64] : tx_e_history[(k - delay) % 64]))
+        return delay;
+    return -1;
+  endfunction
+
+  task automatic check_tx_column(input longint k, input logic [103:0] out, input logic [103:0] in, input string column);
+    bit idle;
+    bit exact;
+    longint since;
+
+    if (in_reset_at(k)) begin
+      idle = k >= assert_edge + RESET_SETTLE;
+      exact = 1'b0;
+    end else begin
+      since = k - release_edge;
+      idle = since < RESET_SETTLE;
+      exact = since >= TILE_RESET_DELAY + TX_LATENCY + 1;
+    end
+
+    if (idle) begin
+      if (out[96] !== 1'b0)
+        fail($sformatf("tx_%s_out valid during reset", column));
+    end else if (exact) begin
+      if (out[96] !== in[96] || (in[96] && (out[95:0] !== in[95:0] || out[103:97] !== in[103:97])))
+        fail($sformatf("tx_%s_out is %h, expected %h from 10 edges before (output matches the input of %0d edges before)",
+                       column, out, in, tx_delay_of(k, out, column == "w")));
+    end else if (out[96] === 1'b1) begin
+      if (in[96] !== 1'b1 || out !== in)
+        fail($sformatf("tx_%s_out is %h after reset, expected %h or idle (output matches the input of %0d edges before)",
+                       column, out, in, tx_delay_of(k, out, column == "w")));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    longint k;
+    k = edge_count;
+    if (release_edge >= 0 && !failed) begin
+      check_beams(k);
+      check_tx_column(k, tx_w_out, tx_w_history[(k - TX_LATENCY) % 64], "w");
+      check_tx_column(k, tx_e_out, tx_e_history[(k - TX_LATENCY) % 64], "e");
+    end
+  end
+
+  // WAITING
+  task automatic wait_edges(input longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic allow(input int config_id);
+    allowed[allowed_count] = config_id;
+    allowed_count++;
+  endtask
+
+  task automatic wait_config(input int config_id, input int frames, input longint timeout_edges);
+    longint limit;
+    limit = edge_count + timeout_edges;
+    while (!(allowed[allowed_position] == config_id && frames_in_config >= frames)) begin
+      @(negedge clk);
+      if (edge_count > limit) begin
+        fail($sformatf("configuration %s not live after %0d edges (still %s)", config_names[config_id],
+                       timeout_edges, config_names[allowed[allowed_position]]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic pulse_rst(input int edges);
+    int count;
+    @(negedge clk);
+    count = reset_count;
+    rst_hold = edges;
+    while (reset_count == count)
+      @(negedge clk);
+  endtask
+
+  // APB ACCESS
+  task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output logic error);
+    logic completed;
+    logic timed_out;
+    apb.access(write, address, data, strobe, APB_TIMEOUT, rdata, error, completed, timed_out);
+    if (timed_out)
+      fail($sformatf("APB %s of 0x%04h got no pready", write ? "write" : "read", address));
+    else if (!completed)
+      fail($sformatf("APB %s of 0x%04h dropped", write ? "write" : "read", address));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, address, data, 4'hF, rdata, error);
+    if (error)
+      fail($sformatf("write of 0x%08h to 0x%04h gave pslverr", data, address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, 4'h0, data, error);
+    if (error)
+      fail($sformatf("read of 0x%04h gave pslverr", address));
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(write, address, data, strobe, rdata, error);
+    if (!error)
+      fail($sformatf("%s of 0x%04h (strobe %b) completed without pslverr", write ? "write" : "read", address, strobe));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input longint timeout_edges);
+    logic [31:0] data;
+    longint limit;
+    limit = edge_count + timeout_edges;
+    forever begin
+      reg_read(STATUS, data);
+      if ((data & mask) == value)
+        return;
+      if (edge_count > limit) begin
+        fail($sformatf("STATUS 0x%08h never reached 0x%08h under mask 0x%08h", data, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] steer_address(input int element, input int channel, input int beam);
+    return STEER_BASE + 16'(4 * ((element << 6) | (channel << 2) | beam));
+  endfunction
+
+  // PROGRAMS
+  // The odd words hold taps 5 and up, so their upper halves are zero like the reset value of
+  // COEF_DATA_HI. Writing them first and skipping unchanged halves saves 16 APB writes.
+  function automatic int coef_word_order(input int position);
+    return position < 16 ? 2 * position + 1 : 2 * (position - 16);
+  endfunction
+
+  function automatic int coef_upload_writes();
+    int writes;
+    logic [31:0] low;
+    logic [31:0] high;
+    writes = 0;
+    low = '0;
+    high = '0;
+    for (int i = 0; i < 32; i++) begin
+      writes += 1 + int'(coef_words[coef_word_order(i)][31:0] != low) + int'(coef_words[coef_word_order(i)][63:32] != high);
+      low = coef_words[coef_word_order(i)][31:0];
+      high = coef_words[coef_word_order(i)][63:32];
+    end
+    return writes;
+  endfunction
+
+  task automatic upload_coefs();
+    int word;
+    logic [31:0] low;
+    logic [31:0] high;
+    low = '0;
+    high = '0;
+    for (int i = 0; i < 32; i++) begin
+      word = coef_word_order(i);
+      if (coef_words[word][31:0] != low)
+        reg_write(COEF_DATA_LO, coef_words[word][31:0]);
+      if (coef_words[word][63:32] != high)
+        reg_write(COEF_DATA_HI, coef_words[word][63:32]);
+      low = coef_words[word][31:0];
+      high = coef_words[word][63:32];
+      reg_write(COEF_COMMAND, 32'(word) | (i == 31 ? 32'h100 : 32'h0));
+    end
+  endtask
+
+  task automatic run_program(input int program_id);
+    logic [47:0] entry;
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      entry = programs[program_id * PROGRAM_WORDS + i];
+      if (entry[47:32] == PROGRAM_END)
+        return;
+      reg_write(entry[47:32], entry[31:0]);
+    end
+    fail($sformatf("program %s has no end marker", program_names[program_id]));
+  endtask
+
+  // Reads back every steering and K word that a program left, skipping words stored with
+  // injected bit flips.
+  task automatic check_program(input int program_id);
+    logic [47:0] entry;
+    logic [47:0] later;
+    bit injected;
+    bit overwritten;
+    injected = 1'b0;
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      entry = programs[program_id * PROGRAM_WORDS + i];
+      if (entry[47:32] == PROGRAM_END)
+        return;
+      if (entry[47:32] == ECC_INJECT_DATA || entry[47:32] == ECC_INJECT_CHECK) begin
+        injected = entry[31:0] != 0;
+        continue;
+      end
+      overwritten = 1'b0;
+      for (int j = i + 1; j < PROGRAM_WORDS; j++) begin
+        later = programs[program_id * PROGRAM_WORDS + j];
+        if (later[47:32] == PROGRAM_END)
+          break;
+        if (later[47:32] == entry[47:32])
+          overwritten = 1'b1;
+      end
+      if (entry[47:32] >= STEER_BASE || (entry[47:32] >= K_BASE && entry[47:32] < R_BASE)) begin
+        if (!overwritten && !injected)
+          reg_check(entry[47:32], entry[31:0]);
+        if (entry[47:32] >= STEER_BASE)
+          injected = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic table_live(input int program_id, input int config_id);
+    run_program(program_id);
+    allow(config_id);
+    reg_write(CTRL, ENGINE_ENABLE);
+    wait_config(config_id, 2, 12 * FRAME_EDGES);
+  endtask
+
+  task automatic stop_engine();
+    reg_write(CTRL, 32'h0);
+    wait_status(ENGINE_BUSY, 32'h0, 4 * STEER_CLEAR_EDGES);
+  endtask
+
+  task automatic check_clean_status();
+    reg_check(STATUS, 32'h0, TAG_MISMATCH | ECC_CORRECTED | ECC_UNCORRECTABLE | CLEAR_BUSY);
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic measure_tx_latency(output int west, output int east);
+    logic [103:0] seen_w [8];
+    logic [103:0] seen_e [8];
+    longint start;
+    bit match_w;
+    bit match_e;
+    west = -1;
+    east = -1;
+    @(negedge clk);
+    start = edge_count;
+    for (int i = 0; i < 8; i++) begin
+      seen_w[i] = tx_w_out;
+      seen_e[i] = tx_e_out;
+      @(negedge clk);
+    end
+    for (int latency = 1; latency < 40; latency++) begin
+      match_w = 1'b1;
+      match_e = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (seen_w[i] !== tx_w_history[(start + i - latency) % 64])
+          match_w = 1'b0;
+        if (seen_e[i] !== tx_e_history[(start + i - latency) % 64])
+          match_e = 1'b0;
+      end
+      if (match_w && west < 0)
+        west = latency;
+      if (match_e && east < 0)
+        east = latency;
+    end
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] data;
+    int west;
+    int east;
+
+    upload_coefs();
+    table_live(PROG_TABLE_A, CFG_A);
+    stop_engine();
+    reg_read(PASS_COUNT, data);
+    if (data[15:0] == 0)
+      fail("PASS_COUNT is zero after a pass went live");
+
+    measuring = 1'b1;
+    wait_edges(24 * FRAME_EDGES);
+    measuring = 1'b0;
+    if (allowed[allowed_position] != CFG_A)
+      fail("workload beams left configuration a");
+    measure_tx_latency(west, east);
+    if (west != TX_LATENCY || east != TX_LATENCY)
+      fail($sformatf("transmit bus latency %0d (west) and %0d (east), expected %0d", west, east, TX_LATENCY));
+    check_clean_status();
+
+    $display("FIGURE beam_interval_cycles %0.2f", real'(measure_last - measure_first) / real'(measure_count - 1));
+    $display("FIGURE tx_west_latency_cycles %0d", west);
+    $display("FIGURE tx_east_latency_cycles %0d", east);
+    $display("FIGURE beam_frames_checked %0d", frames_checked);
+    $display("FIGURE cycles %0d", edge_count);
+    if (measure_count < 24 * TAGS - 1)
+      fail($sformatf("only %0d beam samples in the sustained window", measure_count));
+  endtask
+
+  // TEST: RESETS
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic error;
+    logic completed;
+    logic timed_out;
+    longint done_edge;
+    logic [15:0] first_word;
+    logic [15:0] last_word;
+    logic [15:0] clear_word;
+    first_word = steer_address(4, 9, 2);
+    last_word = steer_address(30, 1, 3);
+    clear_word = steer_address(17, 15, 0);
+
+    // presetn pulse after an odd count of transfers, the last a COEF_COMMAND with swap
+    reg_check(CTRL, 32'h0);
+    if ((apb.transfers_since_reset + coef_upload_writes()) % 2 == 0)
+      reg_check(TONE_STEP, 32'h0);
+    upload_coefs();
+    if (apb.transfers_since_reset % 2 != 1)
+      fail("even transfer count before the presetn pulse");
+    apb.reset_pulse(1);
+    reg_write(first_word, 32'h1357_9BDF);
+    reg_check(first_word, 32'h1357_9BDF);
+    reg_write(first_word, 32'h0);
+
+    // a repeated coefficient swap would leave a mostly empty bank, which table a shows
+    table_live(PROG_TABLE_A, CFG_A);
+
+    // 16-edge rst_n pulse in mid-pass, after an odd count ending in a steering write
+    if (apb.transfers_since_reset % 2 == 0)
+      reg_check(COEF_DATA_LO, coef_words[31][31:0]);
+    reg_write(last_word, 32'h7E57_0001);
+    pulse_rst(16);
+    apb_access(1'b1, clear_word, 32'hC1EA_0002, 4'hF, rdata, error);
+    done_edge = edge_count;
+    if (error)
+      fail("first steering write after rst_n gave pslverr");
+    if (done_edge < release_edge + STEER_CLEAR_EDGES)
+      fail($sformatf("steering write after rst_n completed %0d edges after T0, before the clear ended", done_edge - release_edge));
+    reg_check(clear_word, 32'hC1EA_0002);
+    reg_check(last_word, 32'h0);
+    reg_check(CTRL, 32'h0);
+    reg_check(PASS_COUNT, 32'h0);
+    wait_edges(3 * FRAME_EDGES);
+    if (frames_checked == 0 || allowed[allowed_position] != CFG_ZERO)
+      fail("beams after rst_n are not the cleared configuration");
+
+    // long rst_n, with accesses answered by pslverr while it lasts
+    fork
+      pulse_rst(400);
+      begin
+        wait_edges(30);
+        expect_error(1'b1, TONE_STEP, 32'h0000_1234, 4'hF);
+        expect_error(1'b0, STATUS, 32'h0, 4'h0);
+        expect_error(1'b1, steer_address(2, 2, 2), 32'h0BAD_0BAD, 4'hF);
+        if (!in_reset_at(edge_count))
+          fail("accesses in reset outlasted the rst_n pulse");
+      end
+    join
+    reg_read(STATUS, data);
+    if (!(data & CLEAR_BUSY))
+      fail("CLEAR_BUSY clear during the steering clear");
+    if (edge_count >= release_edge + STEER_CLEAR_EDGES)
+      fail("register read waited for the steering clear");
+    reg_check(TONE_STEP, 32'h0);
+
+    // steering write waiting for the clear when presetn is pulsed
+    fork
+      begin
+        apb.access(1'b1, clear_word, 32'h5A5A_0003, 4'hF, APB_TIMEOUT, rdata, error, completed, timed_out);
+        if (completed || timed_out)
+          fail("steering write was not abandoned at presetn");
+      end
+      begin
+        wait_edges(300);
+        if (edge_count >= release_edge + STEER_CLEAR_EDGES - 200)
+          fail("presetn pulse not inside the steering clear");
+        apb.reset_pulse(1);
+        apb_access(1'b0, clear_word, 32'h0, 4'h0, rdata, error);
+        if (error || rdata !== 32'h5A5A_0003)
+          fail($sformatf("read after presetn gave 0x%08h (pslverr %b), expected the abandoned write 0x5a5a0003", rdata, error));
+        if (edge_count < release_edge + STEER_CLEAR_EDGES)
+          fail("read after presetn completed before the steering clear ended");
+      end
+    join
+    reg_check(steer_address(2, 2, 2), 32'h0);
+    reg_check(TONE_STEP, 32'h0);
+    check_clean_status();
+  endtask
+
+  // TEST: ENGINE
+  task automatic test_engine();
+    logic [31:0] passes;
+    logic [31:0] data;
+    logic [47:0] entry;
+
+    upload_coefs();
+    table_live(PROG_TABLE_A, CFG_A);
+
+    // upload table b with the engine stopped
+    stop_engine();
+    reg_read(PASS_COUNT, passes);
+    run_program(PROG_TABLE_B);
+    entry = programs[PROG_TABLE_B * PROGRAM_WORDS + 5];
+    expect_error(1'b1, entry[47:32], ~entry[31:0], 4'b0011);
+    expect_error(1'b1, entry[47:32], ~entry[31:0], 4'b1110);
+    reg_check(entry[47:32], entry[31:0]);
+    reg_check(PASS_COUNT, passes);
+    if (allowed[allowed_position] != CFG_A)
+      fail("beams changed while the engine was stopped");
+
+    // enable, and access the steering RAM while the pass runs
+    allow(CFG_B);
+    allow(CFG_B2);
+    reg_write(CTRL, ENGINE_ENABLE);
+    wait_status(ENGINE_BUSY, ENGINE_BUSY, 2 * FRAME_EDGES);
+    for (int i = 8; i < 12; i++) begin
+      entry = programs[PROG_TABLE_B * PROGRAM_WORDS + i];
+      reg_check(entry[47:32], entry[31:0]);
+    end
+    run_program(PROG_TABLE_B2);
+    check_program(PROG_TABLE_B2);
+    reg_read(STATUS, data);
+    if (!(data & ENGINE_BUSY))
+      fail("steering accesses did not overlap the update pass");
+    wait_config(CFG_B2, 2, 24 * FRAME_EDGES);
+    reg_read(PASS_COUNT, data);
+    if (data[15:0] < passes[15:0] + 2)
+      fail($sformatf("PASS_COUNT went from %0d to %0d", passes[15:0], data[15:0]));
+    stop_engine();
+    check_clean_status();
+  endtask
+
+  // TEST: SATURATION
+  task automatic test_saturation();
+    upload_coefs();
+    table_live(PROG_SAT, CFG_SAT);
+    check_program(PROG_SAT);
+    stop_engine();
+    check_clean_status();
+  endtask
+
+  // TEST: ECC AND REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+
+    // reset values, during the steering clear
+    reg_check(STATUS, CLEAR_BUSY);
+    reg_check(CTRL, 32'h0);
+    reg_check(TONE_CONFIG, 32'h0);
+    reg_check(TONE_STEP, 32'h0);
+    reg_check(LOOP_SHIFT, 32'h0);
+    reg_check(TARGET_I, 32'h0);
+    reg_check(TARGET_Q, 32'h0);
+    reg_check(PASS_COUNT, 32'h0);
+    reg_check(UPDATE_COUNT, 32'h0);
+    reg_check(ECC_INJECT_DATA, 32'h0);
+    reg_check(ECC_INJECT_CHECK, 32'h0);
+    reg_check(COEF_COMMAND, 32'h0);
+    reg_check(K_BASE, UNITY_GAIN);
+    reg_check(K_BASE + 16'(4 * 31), UNITY_GAIN);
+    reg_check(R_BASE + 16'(8 * 5), 32'h0);
+    reg_check(R_BASE + 16'(8 * 5 + 4), 32'h0);
+
+    // field widths and sign extension
+    reg_write(CTRL, 32'hFFFF_FFF8);
+    reg_check(CTRL, 32'h0);
+    reg_write(TONE_CONFIG, 32'hFFFF_FFFF);
+    reg_check(TONE_CONFIG, 32'h0000_0F0F);
+    reg_write(TONE_STEP, 32'hFFFF_FFFF);
+    reg_check(TONE_STEP, 32'h0000_FFFF);
+    reg_write(LOOP_SHIFT, 32'hFFFF_FFFF);
+    reg_check(LOOP_SHIFT, 32'h0000_001F);
+    reg_write(TARGET_I, 32'h0080_0001);
+    reg_check(TARGET_I, 32'hFF80_0001);
+    reg_write(TARGET_Q, 32'hFF7F_FFFF);
+    reg_check(TARGET_Q, 32'h007F_FFFF);
+    reg_write(ECC_INJECT_CHECK, 32'hFFFF_FFFF);
+    reg_check(ECC_INJECT_CHECK, 32'h0000_007F);
+    reg_write(COEF_DATA_HI, 32'hA5C3_3C5A);
+    reg_check(COEF_DATA_HI, 32'hA5C3_3C5A);
+    reg_write(K_BASE + 16'(4 * 7), 32'h1234_8765);
+    reg_check(K_BASE + 16'(4 * 7), 32'h1234_8765);
+
+    // byte offset bits are ignored
+    reg_check(TONE_STEP | 16'h3, 32'h0000_FFFF);
+    reg_write(LOOP_SHIFT | 16'h2, 32'h0000_0005);
+    reg_check(LOOP_SHIFT, 32'h0000_0005);
+
+    // partial strobes and unmapped addresses
+    expect_error(1'b1, TONE_STEP, 32'h0000_1234, 4'b0011);
+    expect_error(1'b1, K_BASE + 16'(4 * 7), 32'h4000_0000, 4'b0111);
+    reg_check(TONE_STEP, 32'h0000_FFFF);
+    reg_check(K_BASE + 16'(4 * 7), 32'h1234_8765);
+    expect_error(1'b0, 16'h0038, 32'h0, 4'h0);
+    expect_error(1'b1, 16'h00FC, 32'h1, 4'hF);
+    expect_error(1'b0, 16'h0280, 32'h0, 4'h0);
+    expect_error(1'b0, 16'h1FFC, 32'h0, 4'h0);
+    expect_error(1'b1, 16'h4000, 32'h1, 4'hF);
+    expect_error(1'b0, 16'hFFFC, 32'h0, 4'h0);
+
+    // restore
+    reg_write(TONE_CONFIG, 32'h0);
+    reg_write(TONE_STEP, 32'h0);
+    reg_write(LOOP_SHIFT, 32'h0);
+    reg_write(TARGET_I, 32'h0);
+    reg_write(TARGET_Q, 32'h0);
+    reg_write(ECC_INJECT_CHECK, 32'h0);
+    reg_write(COEF_DATA_HI, 32'h0);
+    reg_write(K_BASE + 16'(4 * 7), UNITY_GAIN);
+    reg_read(STATUS, data);
+    if (data & ~(CLEAR_BUSY))
+      fail($sformatf("STATUS 0x%08h after register checks", data));
+  endtask
+
+  task automatic ecc_case(input logic [15:0] address, input logic [31:0] value, input logic [31:0] flip_data,
+                          input logic [31:0] flip_check, input bit correctable);
+    logic [31:0] rdata;
+    logic error;
+    reg_write(STATUS, STICKY_BITS);
+    reg_write(ECC_INJECT_DATA, flip_data);
+    reg_write(ECC_INJECT_CHECK, flip_check);
+    reg_write(address, value);
+    reg_check(ECC_INJECT_DATA, 32'h0);
+    reg_check(ECC_INJECT_CHECK, 32'h0);
+    apb_access(1'b0, address, 32'h0, 4'h0, rdata, error);
+    if (correctable) begin
+      if (error || rdata !== value)
+        fail($sformatf("single flip at 0x%04h: read 0x%08h (pslverr %b), expected 0x%08h", address, rdata, error, value));
+      reg_check(STATUS, ECC_CORRECTED, ECC_CORRECTED | ECC_UNCORRECTABLE);
+    end else begin
+      if (!error || rdata !== 32'h0)
+        fail($sformatf("double flip at 0x%04h: read 0x%08h (pslverr %b), expected 0 with pslverr", address, rdata, error));
+      reg_check(STATUS, ECC_UNCORRECTABLE, ECC_UNCORRECTABLE);
+    end
+    reg_write(STATUS, STICKY_BITS);
+    reg_check(STATUS, 32'h0, STICKY_BITS);
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] rdata;
+    logic [47:0] entry;
+    logic error;
+    logic [15:0] scratch;
+    scratch = steer_address(31, 15, 3);
+
+    test_registers();
+    note("registers checked");
+    upload_coefs();
+    note("coefficients written");
+
+    // APB reads of words stored with flipped bits
+    ecc_case(scratch, 32'h8421_1248, 32'h0000_0020, 32'h0, 1'b1);
+    ecc_case(scratch, 32'h7FFF_8000, 32'h0, 32'h0000_0040, 1'b1);
+    ecc_case(scratch, 32'h0F0F_F0F0, 32'h8000_0001, 32'h0, 1'b0);
+    ecc_case(scratch, 32'h3C3C_5A5A, 32'h0001_0000, 32'h0000_0001, 1'b0);
+    ecc_case(scratch, 32'h0123_4567, 32'h0, 32'h0000_0011, 1'b0);
+    reg_write(scratch, 32'h0);
+    reg_check(scratch, 32'h0);
+    check_clean_status();
+    note("single and double flips read back");
+
+    // the engine meets one double flip and two single flips in table a
+    run_program(PROG_ECC);
+    apb_access(1'b0, steer_address(9, 12, 1), 32'h0, 4'h0, rdata, error);
+    if (!error || rdata !== 32'h0)
+      fail("table word with a double flip read without pslverr");
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      entry = programs[PROG_ECC * PROGRAM_WORDS + i];
+      if (entry[47:32] == steer_address(20, 13, 0) || entry[47:32] == steer_address(27, 2, 3))
+        reg_check(entry[47:32], entry[31:0]);
+    end
+    reg_write(STATUS, STICKY_BITS);
+    reg_check(STATUS, 32'h0, STICKY_BITS);
+    allow(CFG_ECC);
+    reg_write(CTRL, ENGINE_ENABLE);
+    wait_config(CFG_ECC, 2, 12 * FRAME_EDGES);
+    reg_check(STATUS, ECC_UNCORRECTABLE, ECC_UNCORRECTABLE | TAG_MISMATCH);
+    stop_engine();
+  endtask
+
+  // TEST: CORRECTION LOOP
+  function automatic real gain_real(input logic [15:0] part);
+    return real'($signed(part)) / 16384.0;
+  endfunction
+
+  task automatic test_loop();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [63:0] expect_r;
+    logic [63:0] expect_k;
+    int rounds_min;
+    int rounds_max;
+    int rounds;
+    logic any_saturated;
+    real target_i;
+    real target_q;
+    real r_i;
+    real r_q;
+    real k_i;
+    real k_q;
+    real error_start;
+    real error_end;
+
+    rounds_min = int'(loop_expect[0][7:0]);
+    rounds_max = int'(loop_expect[0][15:8]);
+    if (rounds_max > ROUNDS_LIMIT)
+      fail("loop expectations longer than the bench allows");
+
+    // the tone step is the first access, so the phase accumulator runs from frame 0
+    run_program(PROG_LOOP);
+    upload_coefs();
+    wait_edges(3 * FRAME_EDGES);
+    reg_check(UPDATE_COUNT, 32'h0);
+    reg_write(CTRL, CORR_ENABLE | LOOP_ENABLE);
+    do begin
+      wait_edges(FRAME_EDGES);
+      reg_read(UPDATE_COUNT, count);
+    end while (count[15:0] < 16'(rounds_min) && edge_count < 40 * FRAME_EDGES * (rounds_min + 4));
+    if (count[15:0] < 16'(rounds_min))
+      fail($sformatf("UPDATE_COUNT reached only %0d", count[15:0]));
+
+    // stop integrating, let results in flight land, then read the state
+    reg_write(CTRL, LOOP_ENABLE);
+    wait_edges(6 * FRAME_EDGES);
+    reg_read(UPDATE_COUNT, count);
+    rounds = int'(count[15:0]);
+    if (rounds > rounds_max)
+      fail($sformatf("UPDATE_COUNT %0d beyond the expectations", rounds));
+
+    target_i = 5000.0;
+    target_q = 3000.0;
+    reg_read(TARGET_I, data);
+    target_i = real'($signed(data));
+    reg_read(TARGET_Q, data);
+    target_q = real'($signed(data));
+    any_saturated = 1'b0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      expect_r = loop_expect[1 + e];
+      expect_k = loop_expect[1 + ELEMENTS + rounds * ELEMENTS + e];
+      any_saturated |= expect_k[32];
+      reg_check(R_BASE + 16'(8 * e), {8'h0, expect_r[47:24]});
+      reg_check(R_BASE + 16'(8 * e + 4), {8'h0, expect_r[23:0]});
+      reg_read(K_BASE + 16'(4 * e), data);
+      if (data !== expect_k[31:0])
+        fail($sformatf("K[%0d] after %0d rounds is 0x%08h, expected 0x%08h", e, rounds, data, expect_k[31:0]));
+
+      // convergence of K R toward the target, for elements that update and stay in range
+      r_i = real'($signed(expect_r[47:24]));
+      r_q = real'($signed(expect_r[23:0]));
+      k_i = gain_real(data[31:16]);
+      k_q = gain_real(data[15:0]);
+      error_start = (target_i - r_i) ** 2 + (target_q - r_q) ** 2;
+      error_end = (target_i - (k_i * r_i - k_q * r_q)) ** 2 + (target_q - (k_i * r_q + k_q * r_i)) ** 2;
+      if (!expect_k[32] && (r_i >= 64.0 || r_i <= -64.0 || r_q >= 64.0 || r_q <= -64.0)
+          && error_end > 0.25 * error_start + 4.0 * (r_i * r_i + r_q * r_q) / 16384.0)
+        fail($sformatf("K[%0d] has not converged: error power %0.1f from %0.1f", e, error_end, error_start));
+      if (r_i < 64.0 && r_i > -64.0 && r_q < 64.0 && r_q > -64.0 && data !== UNITY_GAIN)
+        fail($sformatf("K[%0d] updated from R below 64", e));
+    end
+    reg_check(STATUS, any_saturated ? K_SATURATED : 32'h0, K_SATURATED);
+    reg_check(UPDATE_COUNT, count);
+    reg_write(CTRL, 32'h0);
+    $display("FIGURE loop_rounds %0d", rounds);
+  endtask
+
+  // MAIN
+  initial begin
+    int watchdog_frames;
+    void'($value$plusargs("test=%s", test_name));
+
+    $readmemh("tests/cases/top_coefs.hex", coef_words);
+    if (test_name == "loop")
+      $readmemh("tests/cases/top_elements_tone.hex", element_windows);
+    else
+      $readmemh("tests/cases/top_elements_traffic.hex", element_windows);
+    for (int i = 0; i < CONFIGS * FRAMES * TAGS; i++)
+      beam_expect[i] = '0;
+    for (int c = 1; c < CONFIGS; c++)
+      $readmemh($sformatf("tests/cases/top_beams_%s.hex", config_names[c]), beam_expect,
+                c * FRAMES * TAGS, (c + 1) * FRAMES * TAGS - 1);
+    for (int i = 0; i < PROGRAMS * PROGRAM_WORDS; i++)
+      programs[i] = {PROGRAM_END, 32'h0};
+    for (int p = 0; p < PROGRAMS; p++)
+      $readmemh($sformatf("tests/cases/top_prog_%s.hex", program_names[p]), programs,
+                p * PROGRAM_WORDS, (p + 1) * PROGRAM_WORDS - 1);
+    $readmemh("tests/cases/top_loop_expect.hex", loop_expect);
+
+    case (test_name)
+      "workload":   watchdog_frames = 130;
+      "resets":     watchdog_frames = 110;
+      "engine":     watchdog_frames = 130;
+      "saturation": watchdog_frames = 80;
+      "ecc":        watchdog_frames = 100;
+      "loop":       watchdog_frames = 128;
+      default: begin
+        watchdog_frames = 1;
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    watchdog_edges = longint'(watchdog_frames) * FRAME_EDGES;
+
+    // both resets from the start; the first access follows rst_n at once
+    apb.reset_pulse(4);
+    while (release_edge < 0)
+      @(negedge clk);
+
+    case (test_name)
+      "workload":   test_workload();
+      "resets":     test_resets();
+      "engine":     test_engine();
+      "saturation": test_saturation();
+      "ecc":        test_ecc();
+      "loop":       test_loop();
+      default: ;
+    endcase
+
+    wait_edges(4);
+    if (!failed) begin
+      $display("beam frames checked: %0d, last configuration %s", frames_checked, config_names[allowed[allowed_position]]);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
