@@ -127,13 +127,14 @@ offset  name              access  reset       fields
 0x02C   COEF_DATA_LO      RW      0           [31:0] coefficient word bits [31:0]
 0x030   COEF_DATA_HI      RW      0           [31:0] coefficient word bits [63:32]
 0x034   COEF_COMMAND      RW      0           [4:0] word address, [8] swap; a write sends
+0x038   ELEM_ERROR        W1C     0           [31:0] sticky copy of each element's elem_error
 0x100   K[e]              RW      0x40000000  [31:16] K.i, [15:0] K.q, at 0x100 + 4e
 0x180   R_I[e]            RO      0           [23:0] latest correlator result, at 0x180 + 8e
 0x184   R_Q[e]            RO      0           [23:0] latest correlator result, at 0x184 + 8e
 0x2000  STEER[a]          RW      0           [31:16] I, [15:0] Q, at 0x2000 + 4a, a = {e, c, m}
 ======  ================  ======  ==========  =================================================
 
-Writes to STATUS clear the sticky bits whose write data is 1. The injection
+Writes to STATUS and ELEM_ERROR clear the sticky bits whose write data is 1. The injection
 registers clear themselves after the next APB steering write.
 
 APB responses
@@ -167,12 +168,27 @@ Steering RAM
   for all 16 channels of that element.
 - Clearing ENGINE_ENABLE during a pass stops the engine after the swap of that
   pass. ENGINE_BUSY is set from the first read of a pass to its swap.
+- ECC_CORRECTED is set by engine reads as well as APB reads.
+
+Coefficient commands
+~~~~~~~~~~~~~~~~~~~~
+
+- A write to COEF_COMMAND waits while the tiles are in their RAM clear and
+  for 264 cycles after a coefficient swap. It then takes the next boundary
+  between weight transfers, ahead of the engine, so transfers of both kinds
+  stay at least 4 cycles apart across the array.
+- A read of COEF_COMMAND returns the last command that was sent.
 
 Correction gains
 ~~~~~~~~~~~~~~~~
 
-- An APB write to ``K[e]`` in the same cycle as a loop update of ``K[e]``
-  wins, and the update is lost.
+- The correction filter reads ``K[e]`` when element ``e`` enters it and
+  writes the new value 14 cycles later. An APB write to ``K[e]`` in the
+  cycle of that write wins, and the update is lost. An APB write in the 13
+  cycles before it is overwritten by the update. Software therefore writes
+  ``K`` with LOOP_ENABLE clear.
+- UPDATE_COUNT counts the rounds that start while LOOP_ENABLE is set. A
+  round starts with tile 0's last correlator beat of a group.
 
 Tile write port
 ~~~~~~~~~~~~~~~

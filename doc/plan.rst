@@ -117,7 +117,11 @@ We compute it as a radix-2^2 decimation in frequency, with
    (20 bits), where ``s3[n3]`` stands for ``s3[k1][k2][n3]``.
 5. ``s5 = s4[k3a][0] + (-1)^k3b (-j)^k3a s4[k3a][1]`` (21 bits).
 
-The channel output is ``X_e[f][k] = sat(rnd(s5, 5), 16)``.
+The channel output is ``X_e[f][k] = sat(rnd(s5, 5), 16)``. Note that this
+saturation cannot act: with 16-bit branch outputs every part of ``s5`` stays
+below ``2^19 sqrt(2)``, so ``X`` stays below 23,170, and the RTL leaves the
+clamp out. The same holds for the partial sum (below 370,727 against
+524,287) and for the correlator result (below ``2^22``).
 
 The FFT is a single-path delay-feedback pipeline that serves the four element
 streams interleaved, so its feedback delays are four times the usual length
@@ -179,7 +183,9 @@ for e = 0 to 3, one element per beat in four consecutive cycles with
 ``corr_valid`` high and ``corr_elem = e``. A group is sent only if
 ``cfg_corr_enable`` was high from the processing of its first frame to that
 of its last; while it is low the accumulators are held at zero. The
-configuration inputs are static while a group is being integrated.
+configuration inputs are static while a group is being integrated. The tile
+samples ``cfg_corr_enable`` once per frame, at ``E(402 + 256 f)`` for frame
+``f``.
 
 Write port and bank swaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,8 +197,8 @@ shadow weight RAM as two RAM words. With ``wr_kind = 1`` it writes
 ``wr_data[63:0]`` into word ``wr_addr[4:0]`` of the shadow coefficient bank
 (``wr_addr[5]`` must be zero). Coefficient word ``{b[3:0], h}`` holds taps
 ``4h`` onwards of branch ``b``: the 128 bits ``{word 1, word 0}`` of a branch
-hold tap ``t`` in bits ``[14t+13:14t]``. Transfers accepted during the RAM clear
-are ignored.
+hold tap ``t`` in bits ``[14t+13:14t]``. Transfers and swaps accepted during the RAM
+clear are ignored.
 
 ``wr_swap_weights`` and ``wr_swap_coefs`` are one-cycle strobes, accepted on
 their own or in the same cycle as a transfer. A transfer in the same cycle
@@ -203,8 +209,11 @@ boundary of the stage that reads the bank:
   ``f`` whose first filter step follows ``T``. The filter steps of frame ``f``
   start at edge ``E(128 + 256 f + COEF_BOUNDARY)``, and the swap applies from
   the first ``f`` with that edge later than ``T``.
-- A weight swap accepted at edge ``T`` applies from the first psum frame ``f``
-  with ``E(PSUM_FIRST + 256 f - WEIGHT_LEAD)`` later than ``T``.
+- The weight banks can flip at the edges ``E(PSUM_FIRST + 256 k -
+  WEIGHT_LEAD)`` for k = -1, 0, 1 and so on (the first is E336), and psum
+  frame ``f`` uses the bank chosen at the edge with ``k = f``. A weight swap
+  accepted at edge ``T`` flips the banks at the first of these edges later
+  than ``T``.
 
 ``COEF_BOUNDARY`` and ``WEIGHT_LEAD`` are given in the interface description. A
 flip therefore follows its swap by at most 256 cycles plus the tile's
@@ -293,7 +302,7 @@ A 16-bit phase accumulator ``p`` starts at zero after reset and advances by
 ``TONE_STEP`` once per frame. The reference for input frame ``f`` uses
 ``i = p_f[15:8]`` and is ``(round(2047 cos(2 pi i / 256)), round(2047 sin(2 pi i
 / 256)))``. It is sent to all tiles with equal latency during window frame
-``f``.
+``f``, and the tiles see ``tone_valid`` at position 127 of the window frame.
 
 Correction filter
 ~~~~~~~~~~~~~~~~~

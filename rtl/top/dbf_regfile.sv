@@ -33,6 +33,7 @@ module dbf_regfile (
   input  logic        k_saturated_set,
   input  logic        pass_done,
   input  logic        round_start,
+  input  logic [31:0] elem_error_set,
 
   // Gains and correlator results
   output logic        k_write,
@@ -76,6 +77,7 @@ module dbf_regfile (
   localparam logic [3:0] COEF_DATA_LO = 4'd11;
   localparam logic [3:0] COEF_DATA_HI = 4'd12;
   localparam logic [3:0] COEF_COMMAND = 4'd13;
+  localparam logic [3:0] ELEM_ERROR = 4'd14;
 
   typedef enum logic [2:0] {
     KIND_ERROR,
@@ -101,7 +103,7 @@ module dbf_regfile (
   kind_t      kind_next;
 
   assign result_offset = command_address[5:0] - 6'h20;
-  assign is_register = (command_address[13:4] == 10'd0) && (command_address[3:0] <= COEF_COMMAND);
+  assign is_register = (command_address[13:4] == 10'd0) && (command_address[3:0] <= ELEM_ERROR);
   assign is_gain = (command_address[13:5] == 9'd2);
   assign is_result = (command_address[13:8] == 6'd0) && (command_address[7:0] >= 8'h60) && (command_address[7:0] <= 8'h9f);
   assign is_steer = (command_address[13:11] == 3'b001);
@@ -255,6 +257,20 @@ module dbf_regfile (
     end
   end
 
+  // ELEMENT ERRORS
+  logic [31:0] elem_errors;
+  logic [31:0] elem_error_clear;
+
+  assign elem_error_clear = (register_write && (register_number == ELEM_ERROR)) ? command_wdata : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elem_errors <= 32'd0;
+    end else begin
+      elem_errors <= (elem_errors & ~elem_error_clear) | elem_error_set;
+    end
+  end
+
   // COUNTERS
   logic [15:0] pass_count;
   logic [15:0] update_count;
@@ -306,6 +322,7 @@ module dbf_regfile (
       COEF_DATA_LO: register_rdata = coef_data_lo;
       COEF_DATA_HI: register_rdata = coef_data_hi;
       COEF_COMMAND: register_rdata = {23'd0, coef_command[5], 3'd0, coef_command[4:0]};
+      ELEM_ERROR: register_rdata = elem_errors;
       default: register_rdata = 32'd0;
     endcase
   end

@@ -81,7 +81,8 @@ module dbf_top (
   logic [15:0]  corr_elem;
   logic [191:0] corr_i;
   logic [191:0] corr_q;
-  logic [31:0]  elem_error;     // no register or port takes these
+  logic [31:0]  elem_error;
+  logic [31:0]  elem_error_capture;
   logic [7:0]   wr_valid;
   logic         wr_kind;
   logic [5:0]   wr_addr;
@@ -648,6 +649,15 @@ module dbf_top (
   logic [63:0] coef_data;
   logic        coef_grant;
 
+  // ELEMENT ERROR CAPTURE
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      elem_error_capture <= 32'd0;
+    end else begin
+      elem_error_capture <= elem_error;
+    end
+  end
+
   dbf_regfile u_regfile (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
@@ -676,6 +686,7 @@ module dbf_top (
     .k_saturated_set       (k_saturated_set),
     .pass_done             (pass_done),
     .round_start           (round_start),
+    .elem_error_set        (elem_error_capture),
     .k_write               (k_write),
     .k_write_index         (k_write_index),
     .k_write_value         (k_write_value),
