@@ -302,7 +302,7 @@ A 16-bit phase accumulator ``p`` starts at zero after reset and advances by
 ``TONE_STEP`` once per frame. The reference for input frame ``f`` uses
 ``i = p_f[15:8]`` and is ``(round(2047 cos(2 pi i / 256)), round(2047 sin(2 pi i
 / 256)))``. It is sent to all tiles with equal latency during window frame
-``f``, and the tiles see ``tone_valid`` at position 127 of the window frame.
+``f``, and the tiles see ``tone_valid`` at position 128 of the window frame.
 
 Correction filter
 ~~~~~~~~~~~~~~~~~
