@@ -24,6 +24,7 @@
     "rtl/top/dbf_lockup_latch.sv",
     "rtl/top/dbf_pipe_mult.sv",
     "rtl/top/dbf_regfile.sv",
+    "rtl/top/dbf_row_drive.sv",
     "rtl/top/dbf_secded_correct.sv",
     "rtl/top/dbf_secded_encode.sv",
     "rtl/top/dbf_steer_ram.sv",
@@ -62,7 +63,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=engine",
+      "+test=saturation",
+      "+test=ecc",
+      "+test=apb",
+      "+test=loop",
+      "+test=loop_drift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 // Element tile of the beamformer, taking four elements from input samples to partial sums.
 module dbf_tile #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,7 +51,7 @@ module dbf_tile #(
   logic [255:0]       history_write_data;
   logic [255:0]       history_read_data;
 
-  logic               coef_bank;
+  logic               coef_read_bank;
   logic               coef_read_enable;
   logic [5:0]         coef_read_address;
   logic [63:0]        coef_read_data;
@@ -118,7 +118,7 @@ module dbf_tile #(
     .wr_data              (wr_data),
     .wr_swap_weights      (wr_swap_weights),
     .wr_swap_coefs        (wr_swap_coefs),
-    .coef_bank            (coef_bank),
+    .coef_read_bank       (coef_read_bank),
     .coef_write_enable    (coef_write_enable),
     .coef_write_address   (coef_write_address),
     .coef_write_data      (coef_write_data),
@@ -140,7 +140,7 @@ module dbf_tile #(
     .position           (position),
     .frame_count        (frame_count),
     .snapshot           (snapshot),
-    .coef_bank          (coef_bank),
+    .coef_read_bank     (coef_read_bank),
     .history_ce         (history_ce),
     .history_we         (history_we),
     .history_address    (history_address),

@@ -42,28 +42,55 @@ module dbf_tile_correlator (
   logic [3:0]         frame_log2;
   logic [23:0]        reference;
 
-  logic [3:0]         output_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]         grab_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               grab;
   logic [1:0]         grab_element;
+  logic [2:0]         grab_delay;
+  logic [1:0]         element_delay [3];
   logic [3:0]         accumulate_enable;
   logic [3:0]         accumulate_clk;
   logic               send_start;
   logic [3:0]         send_log2;
 
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic [23:0]        operand_reference;
+  logic [2:0]         context_first;       // one bit per pipeline stage
+  logic [3:0]         context_enable;
+  logic [3:0]         context_log2 [3];
   logic signed [11:0] reference_i;
   logic signed [11:0] reference_q;
-  logic signed [21:0] ii_high;
-  logic signed [22:0] ii_low;
-  logic signed [21:0] qq_high;
-  logic signed [22:0] qq_low;
-  logic signed [21:0] qi_high;
-  logic signed [22:0] qi_low;
-  logic signed [21:0] iq_high;
-  logic signed [22:0] iq_low;
+  logic signed [19:0] ii_high;
+  logic signed [20:0] ii_middle;
+  logic signed [20:0] ii_low;
+  logic signed [19:0] qq_high;
+  logic signed [20:0] qq_middle;
+  logic signed [20:0] qq_low;
+  logic signed [19:0] qi_high;
+  logic signed [20:0] qi_middle;
+  logic signed [20:0] qi_low;
+  logic signed [19:0] iq_high;
+  logic signed [20:0] iq_middle;
+  logic signed [20:0] iq_low;
+  logic signed [27:0] ii_product;
+  logic signed [27:0] qq_product;
+  logic signed [27:0] qi_product;
+  logic signed [27:0] iq_product;
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
-  logic signed [43:0] accumulator_next_i [4];
-  logic signed [43:0] accumulator_next_q [4];
+  logic signed [43:0] group_bias;
+  logic signed [43:0] base_i;
+  logic signed [43:0] base_q;
+  logic [29:0]        low_sum_i;           // carry in the top bit
+  logic [29:0]        low_sum_q;
+  logic signed [14:0] base_high_i;
+  logic signed [14:0] base_high_q;
+  logic signed [14:0] high_sum_i;
+  logic signed [14:0] high_sum_q;
+  logic signed [43:0] accumulator_next_i;
+  logic signed [43:0] accumulator_next_q;
   logic signed [43:0] accumulator0_i;
   logic signed [43:0] accumulator0_q;
   logic signed [43:0] accumulator1_i;
@@ -77,14 +104,9 @@ module dbf_tile_correlator (
 
   logic               beat_active;
   logic [1:0]         beat_element;
-  logic               round_valid;
-  logic [1:0]         round_element;
-  logic signed [44:0] round_bias;
-  logic signed [44:0] rounded_i;
-  logic signed [44:0] rounded_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [44:0] shifted_i;    // bits above 23 only repeat the sign
-  logic signed [44:0] shifted_q;
+  logic signed [43:0] shifted_i;    // bits above 23 only repeat the sign
+  logic signed [43:0] shifted_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // PORT CAPTURE
@@ -104,7 +126,7 @@ module dbf_tile_correlator (
     end
   end
 
-  // The FFT output of frame f runs until 14 edges into window frame f + 2, so the tone of
+  // The FFT output of frame f runs until 15 edges into window frame f + 2, so the tone of
   // window frame f is held once at its end and again when the frame's output starts.
   always_ff @(posedge clk) begin
     if (position == 8'd0) begin
@@ -147,60 +169,111 @@ module dbf_tile_correlator (
   end
 
   // TONE CHANNEL PICK
-  // Output o of element e sits in the channel register from position 18 + 16o + 4e.
-  assign output_index = position[7:4] - 4'd1;
+  // Output o of element e sits in the channel register from position 19 + 16o + 4e.
+  assign grab_slot = position - 8'd20;
 
+  // The grab runs with the data through the operand, partial, product, sum and carry stages, so the
+  // accumulator of the element is written five edges after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grab <= 1'b0;
+      grab_delay <= 3'b0;
       accumulate_enable <= 4'b0;
       send_start <= 1'b0;
     end else begin
-      grab <= frame_started && position[1:0] == 2'd3 && output_index == target;
+      grab <= frame_started && grab_slot[1:0] == 2'd0 && grab_slot[7:4] == target;
+      grab_delay <= {grab_delay[1:0], grab};
       for (int e = 0; e < 4; e++) begin
-        accumulate_enable[e] <= grab && grab_element == e[1:0];
+        accumulate_enable[e] <= grab_delay[2] && element_delay[2] == e[1:0];
       end
       send_start <= grab && grab_element == 2'd3 && frame_last && group_ok;
     end
   end
 
   always_ff @(posedge clk) begin
-    grab_element <= position[3:2];
+    grab_element <= grab_slot[3:2];
+    element_delay[0] <= grab_element;
+    element_delay[1] <= element_delay[0];
+    element_delay[2] <= element_delay[1];
+  end
+
+  // OPERANDS
+  // The frame flags travel with the data, because the next frame start can come before the last
+  // element of a frame reaches its accumulator.
+  always_ff @(posedge clk) begin
+    sample_i <= channel_i;
+    sample_q <= channel_q;
+    operand_reference <= reference;
+    context_first <= {context_first[1:0], frame_first};
+    context_enable <= {context_enable[2:0], frame_enable};
+    context_log2[0] <= frame_log2;
+    context_log2[1] <= context_log2[0];
+    context_log2[2] <= context_log2[1];
   end
 
   // PRODUCT WITH THE CONJUGATE REFERENCE
-  assign reference_i = reference[23:12];
-  assign reference_q = reference[11:0];
+  assign reference_i = operand_reference[23:12];
+  assign reference_q = operand_reference[11:0];
 
   always_ff @(posedge clk) begin
-    ii_high <= channel_i * $signed(reference_i[11:6]);
-    ii_low <= channel_i * $signed({1'b0, reference_i[5:0]});
-    qq_high <= channel_q * $signed(reference_q[11:6]);
-    qq_low <= channel_q * $signed({1'b0, reference_q[5:0]});
-    qi_high <= channel_q * $signed(reference_i[11:6]);
-    qi_low <= channel_q * $signed({1'b0, reference_i[5:0]});
-    iq_high <= channel_i * $signed(reference_q[11:6]);
-    iq_low <= channel_i * $signed({1'b0, reference_q[5:0]});
+    ii_high <= sample_i * $signed(reference_i[11:8]);
+    ii_middle <= sample_i * $signed({1'b0, reference_i[7:4]});
+    ii_low <= sample_i * $signed({1'b0, reference_i[3:0]});
+    qq_high <= sample_q * $signed(reference_q[11:8]);
+    qq_middle <= sample_q * $signed({1'b0, reference_q[7:4]});
+    qq_low <= sample_q * $signed({1'b0, reference_q[3:0]});
+    qi_high <= sample_q * $signed(reference_i[11:8]);
+    qi_middle <= sample_q * $signed({1'b0, reference_i[7:4]});
+    qi_low <= sample_q * $signed({1'b0, reference_i[3:0]});
+    iq_high <= sample_i * $signed(reference_q[11:8]);
+    iq_middle <= sample_i * $signed({1'b0, reference_q[7:4]});
+    iq_low <= sample_i * $signed({1'b0, reference_q[3:0]});
   end
 
   always_ff @(posedge clk) begin
-    product_i <= ((29'(ii_high) <<< 6) + 29'(ii_low)) + ((29'(qq_high) <<< 6) + 29'(qq_low));
-    product_q <= ((29'(qi_high) <<< 6) + 29'(qi_low)) - ((29'(iq_high) <<< 6) + 29'(iq_low));
+    ii_product <= (28'(ii_high) <<< 8) + (28'(ii_middle) <<< 4) + 28'(ii_low);
+    qq_product <= (28'(qq_high) <<< 8) + (28'(qq_middle) <<< 4) + 28'(qq_low);
+    qi_product <= (28'(qi_high) <<< 8) + (28'(qi_middle) <<< 4) + 28'(qi_low);
+    iq_product <= (28'(iq_high) <<< 8) + (28'(iq_middle) <<< 4) + 28'(iq_low);
+  end
+
+  always_ff @(posedge clk) begin
+    product_i <= 29'(ii_product) + 29'(qq_product);
+    product_q <= 29'(qi_product) - 29'(iq_product);
   end
 
   // ACCUMULATORS
+  // A group starts from the rounding half of its final shift, so the result beats need no adder.
+  // The sum is split at bit 29 with the carry registered between the halves.
+  assign group_bias = 44'sd1 <<< (context_log2[2] + 4'd4);
+
+  always_ff @(posedge clk) begin
+    if (context_first[2]) begin
+      base_i <= group_bias;
+      base_q <= group_bias;
+    end else begin
+      base_i <= accumulator_i[element_delay[1]];
+      base_q <= accumulator_q[element_delay[1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_sum_i <= {1'b0, base_i[28:0]} + {1'b0, product_i};
+    low_sum_q <= {1'b0, base_q[28:0]} + {1'b0, product_q};
+    base_high_i <= base_i[43:29] + {15{product_i[28]}};
+    base_high_q <= base_q[43:29] + {15{product_q[28]}};
+  end
+
+  assign high_sum_i = base_high_i + 15'(low_sum_i[29]);
+  assign high_sum_q = base_high_q + 15'(low_sum_q[29]);
+
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      if (!frame_enable) begin
-        accumulator_next_i[e] = '0;
-        accumulator_next_q[e] = '0;
-      end else if (frame_first) begin
-        accumulator_next_i[e] = 44'(product_i);
-        accumulator_next_q[e] = 44'(product_q);
-      end else begin
-        accumulator_next_i[e] = accumulator_i[e] + 44'(product_i);
-        accumulator_next_q[e] = accumulator_q[e] + 44'(product_q);
-      end
+    if (context_enable[3]) begin
+      accumulator_next_i = {high_sum_i, low_sum_i[28:0]};
+      accumulator_next_q = {high_sum_q, low_sum_q[28:0]};
+    end else begin
+      accumulator_next_i = '0;
+      accumulator_next_q = '0;
     end
   end
 
@@ -233,23 +306,23 @@ module dbf_tile_correlator (
   );
 
   always_ff @(posedge accumulate_clk[0]) begin
-    accumulator0_i <= accumulator_next_i[0];
-    accumulator0_q <= accumulator_next_q[0];
+    accumulator0_i <= accumulator_next_i;
+    accumulator0_q <= accumulator_next_q;
   end
 
   always_ff @(posedge accumulate_clk[1]) begin
-    accumulator1_i <= accumulator_next_i[1];
-    accumulator1_q <= accumulator_next_q[1];
+    accumulator1_i <= accumulator_next_i;
+    accumulator1_q <= accumulator_next_q;
   end
 
   always_ff @(posedge accumulate_clk[2]) begin
-    accumulator2_i <= accumulator_next_i[2];
-    accumulator2_q <= accumulator_next_q[2];
+    accumulator2_i <= accumulator_next_i;
+    accumulator2_q <= accumulator_next_q;
   end
 
   always_ff @(posedge accumulate_clk[3]) begin
-    accumulator3_i <= accumulator_next_i[3];
-    accumulator3_q <= accumulator_next_q[3];
+    accumulator3_i <= accumulator_next_i;
+    accumulator3_q <= accumulator_next_q;
   end
 
   assign accumulator_i = '{accumulator0_i, accumulator1_i, accumulator2_i, accumulator3_i};
@@ -261,8 +334,6 @@ module dbf_tile_correlator (
     if (!rst_n) begin
       beat_active <= 1'b0;
       beat_element <= 2'd0;
-      round_valid <= 1'b0;
-      round_element <= 2'd0;
       corr_valid <= 1'b0;
       corr_elem <= 2'd0;
     end else begin
@@ -273,11 +344,9 @@ module dbf_tile_correlator (
         beat_active <= beat_element != 2'd3;
         beat_element <= beat_element + 2'd1;
       end
-      round_valid <= beat_active;
-      round_element <= beat_element;
-      corr_valid <= round_valid;
-      if (round_valid) begin
-        corr_elem <= round_element;
+      corr_valid <= beat_active;
+      if (beat_active) begin
+        corr_elem <= beat_element;
       end
     end
   end
@@ -288,22 +357,14 @@ module dbf_tile_correlator (
     end
   end
 
-  assign round_bias = 45'sd1 <<< (send_log2 + 5'd4);
-
-  always_ff @(posedge clk) begin
-    if (beat_active) begin
-      rounded_i <= 45'(accumulator_i[beat_element]) + round_bias;
-      rounded_q <= 45'(accumulator_q[beat_element]) + round_bias;
-    end
-  end
-
-  assign shifted_i = rounded_i >>> (send_log2 + 5'd5);
-  assign shifted_q = rounded_q >>> (send_log2 + 5'd5);
+  // The last element is written one edge before its beat reads it.
+  assign shifted_i = accumulator_i[beat_element] >>> (send_log2 + 5'd5);
+  assign shifted_q = accumulator_q[beat_element] >>> (send_log2 + 5'd5);
 
   // A frame adds at most 2896 * 32768 per part and the shift removes the group length and 32 more,
   // so the result stays below 2^22 and the 24-bit saturation can never act. It is not built.
   always_ff @(posedge clk) begin
-    if (round_valid) begin
+    if (beat_active) begin
       corr_i <= shifted_i[23:0];
       corr_q <= shifted_q[23:0];
     end

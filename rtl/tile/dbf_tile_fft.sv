@@ -31,10 +31,11 @@ module dbf_tile_fft (
   logic signed [16:0] stage1_out_i;
   logic signed [16:0] stage1_out_q;
   logic [3:0]         stage1_index;
+  logic               stage2_add;
+  logic               stage2_rotate;
 
   logic signed [17:0] stage2_delay_i [16];
   logic signed [17:0] stage2_delay_q [16];
-  logic               stage2_rotate;
   logic signed [17:0] stage2_input_i;
   logic signed [17:0] stage2_input_q;
   logic signed [17:0] stage2_feed_i;
@@ -43,29 +44,36 @@ module dbf_tile_fft (
   logic signed [17:0] stage2_result_q;
   logic signed [17:0] stage2_out_i;
   logic signed [17:0] stage2_out_q;
-  logic [3:0]         stage2_index;
+  logic [1:0]         stage2_index;
 
   logic [3:0]         twiddle_index;
   logic signed [15:0] twiddle_next_i;
   logic signed [15:0] twiddle_next_q;
   logic signed [15:0] twiddle_i;
   logic signed [15:0] twiddle_q;
-  logic signed [25:0] ii_high;
-  logic signed [26:0] ii_low;
-  logic signed [25:0] qq_high;
-  logic signed [26:0] qq_low;
-  logic signed [25:0] iq_high;
-  logic signed [26:0] iq_low;
-  logic signed [25:0] qi_high;
-  logic signed [26:0] qi_low;
-  logic signed [33:0] ii_product;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ii_middle;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] qq_high;
+  logic signed [23:0] qq_middle;
+  logic signed [23:0] qq_low;
+  logic signed [23:0] iq_high;
+  logic signed [23:0] iq_middle;
+  logic signed [23:0] iq_low;
+  logic signed [23:0] qi_high;
+  logic signed [23:0] qi_middle;
+  logic signed [23:0] qi_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [33:0] ii_product;    // the result fits 19 bits above the rounding
   logic signed [33:0] qq_product;
   logic signed [33:0] iq_product;
   logic signed [33:0] qi_product;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] rotated_i;    // the rounding drops the low bits, and the result fits 19 bits
-  logic signed [34:0] rotated_q;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [18:0] rotated_high_i;
+  logic signed [18:0] rotated_high_q;
+  logic               rotated_borrow_i;
+  logic               rotated_carry_q;
+  logic [1:0]         multiply_index;    // low bits of the index of the word in the multiplier
   logic signed [18:0] stage3_input_i;
   logic signed [18:0] stage3_input_q;
 
@@ -79,13 +87,11 @@ module dbf_tile_fft (
   logic signed [19:0] stage3_result_q;
   logic signed [19:0] stage3_out_i;
   logic signed [19:0] stage3_out_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]         stage3_index;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic               stage4_add;
+  logic               stage4_rotate;
 
   logic signed [20:0] stage4_delay_i [4];
   logic signed [20:0] stage4_delay_q [4];
-  logic               stage4_rotate;
   logic signed [20:0] stage4_input_i;
   logic signed [20:0] stage4_input_q;
   logic signed [20:0] stage4_feed_i;
@@ -165,11 +171,12 @@ module dbf_tile_fft (
     stage1_out_i <= stage1_result_i;
     stage1_out_q <= stage1_result_q;
     stage1_index <= input_index + 4'd8;
+    stage2_add <= input_index[2];
+    stage2_rotate <= !input_index[3] && input_index[2];
   end
 
   // STAGE 2, DELAY 16, PHASE 0
   // The second half of the odd group is turned by -j before the butterfly.
-  assign stage2_rotate = stage1_index[3] && stage1_index[2];
 
   always_comb begin
     if (stage2_rotate) begin
@@ -179,7 +186,7 @@ module dbf_tile_fft (
       stage2_input_i = 18'(stage1_out_i);
       stage2_input_q = 18'(stage1_out_q);
     end
-    if (stage1_index[2]) begin
+    if (stage2_add) begin
       stage2_result_i = stage2_delay_i[15] + stage2_input_i;
       stage2_result_q = stage2_delay_q[15] + stage2_input_q;
       stage2_feed_i = stage2_delay_i[15] - stage2_input_i;
@@ -201,7 +208,7 @@ module dbf_tile_fft (
     end
     stage2_out_i <= stage2_result_i;
     stage2_out_q <= stage2_result_q;
-    stage2_index <= stage1_index - 4'd4;
+    stage2_index <= stage1_index[1:0];
   end
 
   // TWIDDLE TABLE
@@ -246,39 +253,49 @@ module dbf_tile_fft (
     twiddle_q <= twiddle_next_q;
   end
 
-  // TWIDDLE MULTIPLIER
+  // TWIDDLE MULTIPLIER, PHASES 1 TO 0
+  // The rounding half rides on the low partial products of the sums, so it costs no adder.
   always_ff @(posedge phase1_clk) begin
-    ii_high <= stage2_out_i * $signed(twiddle_i[15:8]);
-    ii_low <= stage2_out_i * $signed({1'b0, twiddle_i[7:0]});
-    qq_high <= stage2_out_q * $signed(twiddle_q[15:8]);
-    qq_low <= stage2_out_q * $signed({1'b0, twiddle_q[7:0]});
-    iq_high <= stage2_out_i * $signed(twiddle_q[15:8]);
-    iq_low <= stage2_out_i * $signed({1'b0, twiddle_q[7:0]});
-    qi_high <= stage2_out_q * $signed(twiddle_i[15:8]);
-    qi_low <= stage2_out_q * $signed({1'b0, twiddle_i[7:0]});
+    ii_high <= stage2_out_i * $signed(twiddle_i[15:10]);
+    ii_middle <= stage2_out_i * $signed({1'b0, twiddle_i[9:5]});
+    ii_low <= stage2_out_i * $signed({1'b0, twiddle_i[4:0]}) + 24'sd8192;
+    qq_high <= stage2_out_q * $signed(twiddle_q[15:10]);
+    qq_middle <= stage2_out_q * $signed({1'b0, twiddle_q[9:5]});
+    qq_low <= stage2_out_q * $signed({1'b0, twiddle_q[4:0]});
+    iq_high <= stage2_out_i * $signed(twiddle_q[15:10]);
+    iq_middle <= stage2_out_i * $signed({1'b0, twiddle_q[9:5]});
+    iq_low <= stage2_out_i * $signed({1'b0, twiddle_q[4:0]}) + 24'sd8192;
+    qi_high <= stage2_out_q * $signed(twiddle_i[15:10]);
+    qi_middle <= stage2_out_q * $signed({1'b0, twiddle_i[9:5]});
+    qi_low <= stage2_out_q * $signed({1'b0, twiddle_i[4:0]});
   end
 
-  // The rounding half rides on the products that start each sum, to leave one addition for the next stage.
   always_ff @(posedge phase2_clk) begin
-    ii_product <= (34'(ii_high) <<< 8) + 34'(ii_low) + 34'sd8192;
-    qq_product <= (34'(qq_high) <<< 8) + 34'(qq_low);
-    iq_product <= (34'(iq_high) <<< 8) + 34'(iq_low) + 34'sd8192;
-    qi_product <= (34'(qi_high) <<< 8) + 34'(qi_low);
+    ii_product <= (34'(ii_high) <<< 10) + (34'(ii_middle) <<< 5) + 34'(ii_low);
+    qq_product <= (34'(qq_high) <<< 10) + (34'(qq_middle) <<< 5) + 34'(qq_low);
+    iq_product <= (34'(iq_high) <<< 10) + (34'(iq_middle) <<< 5) + 34'(iq_low);
+    qi_product <= (34'(qi_high) <<< 10) + (34'(qi_middle) <<< 5) + 34'(qi_low);
   end
 
-  assign rotated_i = 35'(ii_product) - 35'(qq_product);
-  assign rotated_q = 35'(iq_product) + 35'(qi_product);
-
+  // The sum of the two products is split at bit 14, below which only the carry is kept.
   always_ff @(posedge phase3_clk) begin
-    stage3_input_i <= rotated_i[32:14];
-    stage3_input_q <= rotated_q[32:14];
+    rotated_high_i <= ii_product[32:14] - qq_product[32:14];
+    rotated_high_q <= iq_product[32:14] + qi_product[32:14];
+    rotated_borrow_i <= ii_product[13:0] < qq_product[13:0];
+    rotated_carry_q <= 15'(iq_product[13:0]) + 15'(qi_product[13:0]) > 15'h3fff;
   end
 
-  // STAGE 3, DELAY 8, PHASE 0
+  always_ff @(posedge phase0_clk) begin
+    stage3_input_i <= rotated_high_i - 19'(rotated_borrow_i);
+    stage3_input_q <= rotated_high_q + 19'(rotated_carry_q);
+    multiply_index <= stage2_index;
+  end
+
+  // STAGE 3, DELAY 8, PHASE 1
   always_comb begin
     stage3_extended_i = 20'(stage3_input_i);
     stage3_extended_q = 20'(stage3_input_q);
-    if (stage2_index[1]) begin
+    if (multiply_index[1]) begin
       stage3_result_i = stage3_delay_i[7] + stage3_extended_i;
       stage3_result_q = stage3_delay_q[7] + stage3_extended_q;
       stage3_feed_i = stage3_delay_i[7] - stage3_extended_i;
@@ -291,7 +308,7 @@ module dbf_tile_fft (
     end
   end
 
-  always_ff @(posedge phase0_clk) begin
+  always_ff @(posedge phase1_clk) begin
     stage3_delay_i[0] <= stage3_feed_i;
     stage3_delay_q[0] <= stage3_feed_q;
     for (int i = 1; i < 8; i++) begin
@@ -300,11 +317,11 @@ module dbf_tile_fft (
     end
     stage3_out_i <= stage3_result_i;
     stage3_out_q <= stage3_result_q;
-    stage3_index <= stage2_index - 4'd2;
+    stage4_add <= multiply_index[0];
+    stage4_rotate <= !multiply_index[1] && multiply_index[0];
   end
 
-  // STAGE 4, DELAY 4, PHASE 1
-  assign stage4_rotate = stage3_index[1] && stage3_index[0];
+  // STAGE 4, DELAY 4, PHASE 2
 
   always_comb begin
     if (stage4_rotate) begin
@@ -314,7 +331,7 @@ module dbf_tile_fft (
       stage4_input_i = 21'(stage3_out_i);
       stage4_input_q = 21'(stage3_out_q);
     end
-    if (stage3_index[0]) begin
+    if (stage4_add) begin
       stage4_result_i = stage4_delay_i[3] + stage4_input_i;
       stage4_result_q = stage4_delay_q[3] + stage4_input_q;
       stage4_feed_i = stage4_delay_i[3] - stage4_input_i;
@@ -327,7 +344,7 @@ module dbf_tile_fft (
     end
   end
 
-  always_ff @(posedge phase1_clk) begin
+  always_ff @(posedge phase2_clk) begin
     stage4_delay_i[0] <= stage4_feed_i;
     stage4_delay_q[0] <= stage4_feed_q;
     for (int i = 1; i < 4; i++) begin
@@ -338,7 +355,7 @@ module dbf_tile_fft (
     stage4_out_q <= stage4_result_q;
   end
 
-  // CHANNEL OUTPUT, PHASE 2
+  // CHANNEL OUTPUT, PHASE 3
   // A part of the 16-point sum of 16-bit inputs stays below 16 * 32768 * sqrt(2), or 23170 after the
   // rounding, so the 16-bit saturation can never act and is not built.
   // The register doubles as the reorder RAM's clear data, so it is reset and kept still during the clear.
@@ -349,7 +366,7 @@ module dbf_tile_fft (
     if (!rst_n) begin
       channel_i <= 16'sd0;
       channel_q <= 16'sd0;
-    end else if (position[1:0] == 2'd2) begin
+    end else if (position[1:0] == 2'd3) begin
       channel_i <= channel_sum_i[20:5];
       channel_q <= channel_sum_q[20:5];
     end

@@ -10,7 +10,7 @@ module dbf_tile_filter #(
   input  logic [7:0]         position,
   input  logic [1:0]         frame_count,
   input  logic [3:0][23:0]   snapshot,
-  input  logic               coef_bank,
+  input  logic               coef_read_bank,
   output logic               history_ce,
   output logic               history_we,
   output logic [5:0]         history_address,
@@ -28,7 +28,6 @@ module dbf_tile_filter #(
   localparam int HistoryBits = 24 * (TAPS - 1);
   localparam int CoefBits = 14 * TAPS;
   localparam int Groups = (TAPS + 3) / 4;
-  localparam logic signed [29:0] RoundHalf = 30'sd2048;
 
   logic                    window_valid;
   logic                    slot_start;
@@ -48,22 +47,23 @@ module dbf_tile_filter #(
 
   logic signed [11:0]      tap_operand [TAPS];
   logic signed [13:0]      tap_coef [TAPS];
-  logic signed [19:0]      partial_high [TAPS];
-  logic signed [20:0]      partial_low [TAPS];
+  logic signed [17:0]      partial_high [TAPS];
+  logic signed [18:0]      partial_middle [TAPS];
+  logic signed [18:0]      partial_low [TAPS];
   logic signed [25:0]      product [TAPS];
   logic signed [25:0]      padded_product [4*Groups];
+  logic signed [26:0]      pair_sum [2*Groups];
   logic signed [27:0]      group_sum [Groups];
-  logic signed [29:0]      tree_left;
-  logic signed [29:0]      tree_right;
+  logic signed [29:0]      group_total;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [29:0]      branch_sum;    // low bits drop in the rounding
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0]      branch_scaled;
 
   // SLOT CONTROL
-  // A slot starts two edges after its window boundary, with element e at position[3:2].
+  // A slot starts one edge after its window boundary, with element e at position[3:2].
   assign window_valid = (frame_count != 2'd0) || (position[7:4] != 4'd0);
-  assign slot_start = window_valid && (position[1:0] == 2'd2);
+  assign slot_start = window_valid && (position[1:0] == 2'd1);
   assign branch = position[7:4] - 4'd1;
 
   always_ff @(posedge clk) begin
@@ -110,22 +110,23 @@ module dbf_tile_filter #(
   assign history_write_data = {{(256 - 24 * TAPS){1'b0}}, tap_samples};
 
   // COEFFICIENT READ
-  // Words 0 and 1 of the branch are read at window edges 2 and 3 and held for the whole window.
+  // Words 0 and 1 of the branch are read at window edges 1 and 2 and held for the whole window.
+  // The first address of a frame is set at the bank flip, so it takes the bank that the flip selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_read_enable <= 1'b0;
     end else begin
-      coef_read_enable <= window_valid && (position[3:0] == 4'd1 || position[3:0] == 4'd2);
+      coef_read_enable <= window_valid && (position[3:0] == 4'd0 || position[3:0] == 4'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    coef_read_address <= {coef_bank, branch, position[1]};
+    coef_read_address <= {coef_read_bank, branch, position[0]};
   end
 
   always_ff @(posedge clk) begin
-    coef_load[0] <= position[3:0] == 4'd2;
-    coef_load[1] <= position[3:0] == 4'd3;
+    coef_load[0] <= position[3:0] == 4'd1;
+    coef_load[1] <= position[3:0] == 4'd2;
   end
 
   dbf_clock_gate u_gate_coef_low (
@@ -176,9 +177,10 @@ module dbf_tile_filter #(
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      partial_high[t] <= $signed(tap_operand[t][11:6]) * tap_coef[t];
-      partial_low[t] <= $signed({1'b0, tap_operand[t][5:0]}) * tap_coef[t];
-      product[t] <= (26'(partial_high[t]) <<< 6) + 26'(partial_low[t]);
+      partial_high[t] <= $signed(tap_operand[t][11:8]) * tap_coef[t];
+      partial_middle[t] <= $signed({1'b0, tap_operand[t][7:4]}) * tap_coef[t];
+      partial_low[t] <= $signed({1'b0, tap_operand[t][3:0]}) * tap_coef[t];
+      product[t] <= (26'(partial_high[t]) <<< 8) + (26'(partial_middle[t]) <<< 4) + 26'(partial_low[t]);
     end
   end
 
@@ -192,28 +194,34 @@ module dbf_tile_filter #(
     end
   end
 
+  // One two-input addition per register level keeps the carry chains inside the cycle.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2 * Groups; k++) begin
+      pair_sum[k] <= 27'(padded_product[2*k]) + 27'(padded_product[2*k+1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < Groups; g++) begin
-      group_sum[g] <= (28'(padded_product[4*g]) + 28'(padded_product[4*g+1])) + (28'(padded_product[4*g+2]) + 28'(padded_product[4*g+3]));
+      group_sum[g] <= 28'(pair_sum[2*g]) + 28'(pair_sum[2*g+1]);
     end
   end
 
   always_comb begin
-    tree_left = 30'(group_sum[0]) + 30'(group_sum[1]);
-    if (Groups > 2) begin
-      tree_right = 30'(group_sum[Groups-1]) + RoundHalf;
-    end else begin
-      tree_right = RoundHalf;
+    group_total = '0;
+    for (int g = 0; g < Groups; g++) begin
+      group_total = group_total + 30'(group_sum[g]);
     end
   end
 
   always_ff @(posedge clk) begin
-    branch_sum <= tree_left + tree_right;
+    branch_sum <= group_total;
   end
 
   // ROUND AND SATURATE
+  // The rounding half is added as a carry into bit 12, which costs an increment instead of a full adder.
   // Q follows I by one cycle, so the held I and the new Q form the branch output together.
-  assign branch_scaled = branch_sum[29:12];
+  assign branch_scaled = branch_sum[29:12] + 18'(branch_sum[11]);
 
   always_ff @(posedge clk) begin
     branch_i <= branch_q;

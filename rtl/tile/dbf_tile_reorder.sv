@@ -12,11 +12,11 @@ module dbf_tile_reorder (
   output logic [5:0] read_address
 );
 
-  // The read trails the write by 46 slots (184 cycles). The latest channel is then read 10 slots
-  // after its last word lands, and every word is read 18 slots before the next frame overwrites it.
+  // The read trails the write by 182 cycles. The latest channel is then read 9.5 slots after its
+  // last word lands, and every word is read 18 slots before the next frame overwrites it.
   localparam logic [7:0] WriteTurn = 8'd17;
-  localparam logic [7:0] ReadTurn = 8'd201;
-  localparam logic [7:0] ReadOffset = 8'd202;
+  localparam logic [7:0] ReadTurn = 8'd200;
+  localparam logic [7:0] ReadOffset = 8'd201;
 
   logic       write_active;
   logic       write_odd;
@@ -57,8 +57,8 @@ module dbf_tile_reorder (
       write_address <= 6'd0;
       read_enable <= 1'b0;
     end else begin
-      write_enable <= clear_next || (write_active && position[1:0] == 2'd2);
-      read_enable <= read_active && position[1:0] == 2'd2;
+      write_enable <= clear_next || (write_active && position[1:0] == 2'd3);
+      read_enable <= read_active && position[1:0] == 2'd1;
       if (clear_next) begin
         write_address <= clear_address_next;
       end else if (write_odd) begin

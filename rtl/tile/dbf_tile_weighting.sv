@@ -18,9 +18,9 @@ module dbf_tile_weighting (
   output logic [5:0]  psum_tag
 );
 
-  // Element e of psum slot j is read at position 215 + 4j + e and the psum leaves at 224 + 4j.
-  localparam logic [7:0] ReadOffset = 8'd215;
-  localparam logic [7:0] CaptureOffset = 8'd203;  // one edge ahead of the reorder data capture
+  // Element e of psum slot j is read at position 214 + 4j + e and the psum leaves at 224 + 4j.
+  localparam logic [7:0] ReadOffset = 8'd214;
+  localparam logic [7:0] CaptureOffset = 8'd202;  // one edge ahead of the reorder data capture
   localparam logic [7:0] PsumStart = 8'd224;
 
   logic [7:0]         read_slot;
@@ -42,7 +42,7 @@ module dbf_tile_weighting (
   logic [31:0]        next_sample2;
   logic [31:0]        next_sample3;
   logic [31:0]        operand [4];
-  logic [1:0]         operand_select;
+  logic [1:0]         sample_select;
   logic [31:0]        channel_sample;
 
   logic signed [11:0] weight_i;
@@ -61,13 +61,14 @@ module dbf_tile_weighting (
   logic signed [27:0] qq_product;
   logic signed [27:0] iq_product;
   logic signed [27:0] qi_product;
+  logic signed [28:0] real_product;
+  logic signed [28:0] imag_product;
+  logic               accumulate_first;
   logic signed [30:0] accumulate_base_i;
   logic signed [30:0] accumulate_base_q;
   logic signed [30:0] sum_i;
   logic signed [30:0] sum_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [30:0] psum_round_i;    // low bits drop in the rounding
-  logic signed [30:0] psum_round_q;
   logic [7:0]         psum_slot;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               psum_started;
@@ -109,14 +110,14 @@ module dbf_tile_weighting (
   end
 
   // OPERAND REGISTERS
-  // Channel c arrives one element per slot and moves to the operands at position 217 + 16c.
+  // Channel c arrives one element per slot and moves to the operands at position 216 + 16c.
   assign capture_slot = position - CaptureOffset;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       next_enable[e] <= capture_slot[1:0] == 2'd0 && capture_slot[3:2] == e[1:0];
     end
-    operand_enable <= position[3:0] == 4'd8;
+    operand_enable <= position[3:0] == 4'd7;
   end
 
   dbf_clock_gate u_gate_next0 (
@@ -177,12 +178,22 @@ module dbf_tile_weighting (
     operand[3] <= next_sample3;
   end
 
-  // PARTIAL PRODUCTS
+  // SAMPLE SELECT
+  // The selected sample is registered ahead of the multipliers. At the operand load the new element 0
+  // is taken from its capture register, since the operand register is loading at the same edge.
   always_ff @(posedge clk) begin
-    operand_select <= position[1:0] + 2'd3;
+    sample_select <= position[1:0] + 2'd1;
   end
 
-  assign channel_sample = operand[operand_select];
+  always_ff @(posedge clk) begin
+    if (operand_enable) begin
+      channel_sample <= next_sample0;
+    end else begin
+      channel_sample <= operand[sample_select];
+    end
+  end
+
+  // PARTIAL PRODUCTS
   assign weight_i = weight[23:12];
   assign weight_q = weight[11:0];
   assign sample_i = channel_sample[31:16];
@@ -206,12 +217,22 @@ module dbf_tile_weighting (
     qi_product <= (28'(qi_high) <<< 8) + 28'(qi_low);
   end
 
+  always_ff @(posedge clk) begin
+    real_product <= 29'(ii_product) - 29'(qq_product);
+    imag_product <= 29'(iq_product) + 29'(qi_product);
+  end
+
   // ACCUMULATE
-  // Element 0 reaches the accumulator at positions with position[1:0] = 0.
+  // Element 0 reaches the accumulator at positions with position[1:0] = 0. It starts from the rounding
+  // half instead of zero, so the psum register takes the sum without a further adder.
+  always_ff @(posedge clk) begin
+    accumulate_first <= position[1:0] == 2'd3;
+  end
+
   always_comb begin
-    if (position[1:0] == 2'd0) begin
-      accumulate_base_i = '0;
-      accumulate_base_q = '0;
+    if (accumulate_first) begin
+      accumulate_base_i = 31'sd512;
+      accumulate_base_q = 31'sd512;
     end else begin
       accumulate_base_i = sum_i;
       accumulate_base_q = sum_q;
@@ -219,16 +240,14 @@ module dbf_tile_weighting (
   end
 
   always_ff @(posedge clk) begin
-    sum_i <= accumulate_base_i + (31'(ii_product) - 31'(qq_product));
-    sum_q <= accumulate_base_q + (31'(iq_product) + 31'(qi_product));
+    sum_i <= accumulate_base_i + 31'(real_product);
+    sum_q <= accumulate_base_q + 31'(imag_product);
   end
 
   // PSUM OUTPUT
   assign psum_slot = position - PsumStart;
   assign psum_first = position == PsumStart && frame_count != 2'd0;
   assign psum_edge = position[1:0] == 2'd0 && (psum_started || psum_first);
-  assign psum_round_i = sum_i + 31'sd512;
-  assign psum_round_q = sum_q + 31'sd512;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,8 +267,8 @@ module dbf_tile_weighting (
   // saturation can never act and is not built.
   always_ff @(posedge clk) begin
     if (psum_edge) begin
-      psum_i <= psum_round_i[29:10];
-      psum_q <= psum_round_q[29:10];
+      psum_i <= sum_i[29:10];
+      psum_q <= sum_q[29:10];
     end
   end
 

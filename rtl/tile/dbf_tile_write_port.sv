@@ -12,7 +12,7 @@ module dbf_tile_write_port (
   input  logic [95:0] wr_data,
   input  logic        wr_swap_weights,
   input  logic        wr_swap_coefs,
-  output logic        coef_bank,            // active coefficient bank
+  output logic        coef_read_bank,       // active coefficient bank after this edge
   output logic        coef_write_enable,
   output logic [5:0]  coef_write_address,
   output logic [63:0] coef_write_data,
@@ -24,7 +24,7 @@ module dbf_tile_write_port (
 
   localparam logic [7:0] CoefBoundary = 8'd16;   // first filter step of a frame
   localparam logic [7:0] WeightChoice = 8'd208;  // 16 edges ahead of the frame's first psum
-  localparam logic [7:0] WeightSwitch = 8'd214;  // edge before the frame's first weight read
+  localparam logic [7:0] WeightSwitch = 8'd213;  // edge before the frame's first weight read
 
   logic        transfer_valid;
   logic        transfer_kind;
@@ -33,7 +33,9 @@ module dbf_tile_write_port (
   logic        second_word;
   logic        swap_weights;
   logic        swap_coefs;
+  logic        coef_bank;
   logic        coef_pending;
+  logic        coef_flip;
   logic        weight_pending;
   logic        weight_next_bank;
 
@@ -108,12 +110,15 @@ module dbf_tile_write_port (
   end
 
   // COEFFICIENT SWAP
+  assign coef_flip = position == CoefBoundary && (coef_pending || swap_coefs);
+  assign coef_read_bank = coef_bank ^ coef_flip;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_bank <= 1'b0;
       coef_pending <= 1'b0;
     end else if (position == CoefBoundary) begin
-      coef_bank <= coef_bank ^ (coef_pending || swap_coefs);
+      coef_bank <= coef_read_bank;
       coef_pending <= 1'b0;
     end else begin
       coef_pending <= coef_pending || swap_coefs;
