@@ -475,7 +475,7 @@ def corr(taps):
 
     # lowered in the middle of group 6 and raised in the middle of group 7
     run.set_config(frame_edge(24, 624), 6, 2, False)
-    run.set_config(frame_edge(29, 400), 6, 2, True)
+    run.set_config(frame_edge(31, 86), 6, 2, True)
     return run
 
 

@@ -4,6 +4,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import dataclass
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
@@ -11,7 +12,7 @@ sys.path.insert(0, ROOT)
 from model.dbf_model import (  # noqa: E402
     BRANCHES, CLEAR, FRAME, WINDOW, Transfer, TileStimulus, array_sum, cconj, cmul,
     corr_result, engine_weight, fft16, loop_update, pack_coef_words, polyphase_branch,
-    run_tile, signed, tone_for_frame, unsigned, weight_frame,
+    rnd, run_tile, signed, tone_for_frame, unsigned, weight_frame,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -23,10 +24,10 @@ TILE_ELEMENTS = 4
 ARRAY_ELEMENTS = 32
 CHANNELS = 16
 BEAMS = 4
-FRAMES = 128
+FRAMES = 160
 TAPS_USED = 6            # taps 6 to 8 stay zero, so any TAPS from 6 to 9 gives the same result
 TAPS_MAX = 9
-SAMPLE_OFFSET = 8        # valid edge within each window, as driven by the bench
+SAMPLE_OFFSET = 8        # any edge of a window gives the same sample
 
 # REGISTER MAP
 TONE_CONFIG = 0x008
@@ -43,13 +44,6 @@ PROGRAM_WORDS = 256
 UNITY_GAIN = (16384, 0)
 
 # LOOP SETTINGS
-TONE_CHANNEL = 5
-CORR_FRAMES_LOG2 = 2
-TONE_STEP_VALUE = 0x4000
-LOOP_SHIFT_VALUE = 1
-TARGET = (5000, 3000)
-ROUNDS_MIN = 12
-ROUNDS_MAX = 24
 STEADY_GROUP = 2
 STRONG = 2 ** 15.4        # |R| of a strong tone, near full scale at the input
 WEAK = 2 ** 12            # |R| of a weak tone, 21 dB down
@@ -122,19 +116,20 @@ def lowpass_coefs(scale, cutoff, skew):
 
 # TILE CHAIN
 
+def tile_stimulus(windows, coefs, tile, frames, taps):
+    # the coefficient set is written and swapped at E128, so it serves frame 0 on
+    stim = TileStimulus(cycles=CLEAR + FRAME * frames, taps=taps)
+    for w, window in enumerate(windows):
+        for local in range(TILE_ELEMENTS):
+            si, sq = window[TILE_ELEMENTS * tile + local]
+            stim.elements.append((CLEAR + WINDOW * w + SAMPLE_OFFSET, local, si, sq))
+    for address, word in enumerate(pack_coef_words([row[:taps] for row in coefs])):
+        stim.transfers.append(Transfer(CLEAR, kind=1, addr=address, data=word, swap_coefs=address == 31))
+    return stim
+
+
 def tile_channels(windows, coefs, taps=TAPS_USED, tiles=range(TILES)):
-    words = pack_coef_words([row[:taps] for row in coefs])
-    channels = {}
-    for tile in tiles:
-        stim = TileStimulus(cycles=CLEAR + FRAME * FRAMES, taps=taps)
-        for w, window in enumerate(windows):
-            for local in range(TILE_ELEMENTS):
-                si, sq = window[TILE_ELEMENTS * tile + local]
-                stim.elements.append((CLEAR + WINDOW * w + SAMPLE_OFFSET, local, si, sq))
-        for address, word in enumerate(words):
-            stim.transfers.append(Transfer(CLEAR, kind=1, addr=address, data=word, swap_coefs=address == 31))
-        channels[tile] = run_tile(stim).channels
-    return channels
+    return {tile: run_tile(tile_stimulus(windows, coefs, tile, FRAMES, taps)).channels for tile in tiles}
 
 
 def element_channel(samples, coefs, frame, channel):
@@ -150,7 +145,14 @@ def element_channel(samples, coefs, frame, channel):
 
 # UPDATE ENGINE AND ARRAY SUM
 
-def engine_weights(program):
+def wrapped_weight(steering, gain, correctable=True):
+    # the 12-bit step without saturation, to show that the saturation case tells the two apart
+    if not correctable:
+        return (0, 0)
+    return tuple(signed(rnd(part, 18), 12) for part in cmul(steering, gain))
+
+
+def engine_weights(program, weight=engine_weight):
     # replays an APB write list the way the spine stores it and the engine reads it
     steering = {}
     gains = [UNITY_GAIN] * ARRAY_ELEMENTS
@@ -178,7 +180,7 @@ def engine_weights(program):
             row = []
             for beam in range(BEAMS):
                 value, correctable = steering.get((element << 6) | (channel << 2) | beam, ((0, 0), True))
-                row.append(engine_weight(value, gains[element], correctable))
+                row.append(weight(value, gains[element], correctable))
             rows.append(row)
         weights.append(rows)
     return weights
@@ -274,28 +276,50 @@ def saturation_program(rng):
 
 # CORRECTION LOOP
 
-def tone_windows(settings):
+@dataclass
+class LoopCase:
+    channel: int
+    frames_log2: int
+    step: int
+    shift: int
+    target: tuple
+    frames: int
+    rounds_min: int
+    rounds_max: int
+
+
+# The exact case repeats every group, since the reference turns by 90 degrees a frame and a group
+# is four frames. The drifting case steps through every table entry, so R moves a little from
+# group to group and the bench identifies the group from the R registers.
+EXACT_LOOP = LoopCase(channel=5, frames_log2=2, step=0x4000, shift=1, target=(5000, 3000),
+                      frames=FRAMES, rounds_min=12, rounds_max=24)
+DRIFT_LOOP = LoopCase(channel=11, frames_log2=1, step=0x0D3B, shift=0, target=(-4000, 2500),
+                      frames=192, rounds_min=40, rounds_max=48)
+
+
+def tone_windows(case, settings):
     windows = []
-    for w in range(FRAMES * BRANCHES):
+    for w in range(case.frames * BRANCHES):
         window = []
         for amplitude, phase in settings:
-            angle = 2 * math.pi * (TONE_CHANNEL + TONE_STEP_VALUE / 65536) * w / BRANCHES + phase
+            angle = 2 * math.pi * (case.channel + case.step / 65536) * w / BRANCHES + phase
             window.append((clamp12(round(amplitude * math.cos(angle))), clamp12(round(amplitude * math.sin(angle)))))
         windows.append(window)
     return windows
 
 
-def single_result(coefs, amplitude, phase):
-    samples = [window[0] for window in tone_windows([(amplitude, phase)])[:BRANCHES * 4 * (STEADY_GROUP + 1)]]
-    first = STEADY_GROUP << CORR_FRAMES_LOG2
+def single_result(case, coefs, amplitude, phase):
+    frames = (STEADY_GROUP + 1) << case.frames_log2
+    samples = [window[0] for window in tone_windows(case, [(amplitude, phase)])[:BRANCHES * frames]]
+    first = STEADY_GROUP << case.frames_log2
     products = []
-    for f in range(first, first + (1 << CORR_FRAMES_LOG2)):
-        channel = element_channel(samples, coefs, f, TONE_CHANNEL)
-        products.append(cmul(channel, cconj(tone_for_frame(TONE_STEP_VALUE, f))))
-    return corr_result(products, CORR_FRAMES_LOG2)
+    for f in range(first, first + (1 << case.frames_log2)):
+        channel = element_channel(samples, coefs, f, case.channel)
+        products.append(cmul(channel, cconj(tone_for_frame(case.step, f))))
+    return corr_result(products, case.frames_log2)
 
 
-def corner_setting(coefs, gain):
+def corner_setting(case, coefs, gain):
     # both parts of R just below 2^CORNER_POWER, found by a local search
     limit = 1 << CORNER_POWER
     start = abs(complex(limit, limit)) / abs(gain)
@@ -305,7 +329,7 @@ def corner_setting(coefs, gain):
         amplitude = start * (1 + step_a * 0.0004)
         for step_p in range(-6, 7):
             phase = phase0 + step_p * 0.0005
-            result = single_result(coefs, amplitude, phase)
+            result = single_result(case, coefs, amplitude, phase)
             if result[0] < limit and result[1] < limit:
                 gap = max(limit - result[0], limit - result[1])
                 if best is None or gap < best[0]:
@@ -315,21 +339,21 @@ def corner_setting(coefs, gain):
     return best
 
 
-def threshold_setting(coefs, largest):
+def threshold_setting(case, coefs, largest):
     # R with max(|R.i|, |R.q|) exactly at the given value, near the no-update threshold
     for step_a in range(4, 40):
         for step_p in range(16):
             amplitude = step_a / 8
             phase = step_p * math.pi / 8
-            result = single_result(coefs, amplitude, phase)
+            result = single_result(case, coefs, amplitude, phase)
             if max(abs(result[0]), abs(result[1])) == largest:
                 return amplitude, phase
     raise RuntimeError("no tone level gives max |R| = %d" % largest)
 
 
-def loop_elements(coefs):
+def loop_elements(case, coefs, exact):
     probe_level = 1000.0
-    probe = single_result(coefs, probe_level, 0.0)
+    probe = single_result(case, coefs, probe_level, 0.0)
     gain = complex(probe[0], probe[1]) / probe_level
 
     def setting(magnitude, degrees):
@@ -338,64 +362,121 @@ def loop_elements(coefs):
     phases = [0, 45, 90, 180, 270, 135, 225, 315]
     settings = []
     for element in range(24):
-        magnitude = STRONG if (element // 8 + element) % 2 == 0 else WEAK
+        magnitude = STRONG if (element // 8 + element + int(exact)) % 2 == 0 else WEAK
         settings.append(setting(magnitude, phases[element % 8]))
     settings.append(setting(2 ** 13.5, 30))
     settings.append(setting(2 ** 14.2, 200))
     settings.append(setting(2 ** 15.7, 300))
     settings.append((0.0, 0.0))
-    corner = corner_setting(coefs, gain)
-    settings.append((corner[1], corner[2]))
-    settings.append(setting(2 ** 10, 90))
-    settings.append(threshold_setting(coefs, 64))
-    settings.append(threshold_setting(coefs, 32))
+    corner = None
+    if exact:
+        corner = corner_setting(case, coefs, gain)
+        settings.append((corner[1], corner[2]))
+        settings.append(setting(2 ** 10, 90))
+        settings.append(threshold_setting(case, coefs, 64))
+        settings.append(threshold_setting(case, coefs, 32))
+    else:
+        settings.append(setting(2 ** 10, 250))
+        settings.append(setting(2 ** 12.4, 10))
+        settings.append(setting(2 ** 14.8, 160))
+        settings.append(setting(2 ** 13.1, 330))
     return settings, corner
 
 
-def loop_results(windows, coefs):
-    results = {}
+def group_results(case, windows, coefs):
+    # R of every element for each group from STEADY_GROUP on
+    groups = {}
     for tile in range(TILES):
-        stim = TileStimulus(cycles=CLEAR + FRAME * FRAMES, taps=TAPS_USED)
-        for w, window in enumerate(windows):
-            for local in range(TILE_ELEMENTS):
-                si, sq = window[TILE_ELEMENTS * tile + local]
-                stim.elements.append((CLEAR + WINDOW * w + SAMPLE_OFFSET, local, si, sq))
-        for address, word in enumerate(pack_coef_words([row[:TAPS_USED] for row in coefs])):
-            stim.transfers.append(Transfer(CLEAR, kind=1, addr=address, data=word, swap_coefs=address == 31))
-        for f in range(FRAMES):
-            stim.tones.append((CLEAR + FRAME * f + 64,) + tone_for_frame(TONE_STEP_VALUE, f))
-        stim.config.append((0, TONE_CHANNEL, CORR_FRAMES_LOG2, True))
-        groups = [g for g in run_tile(stim).corr if g.group >= STEADY_GROUP]
-        for local in range(TILE_ELEMENTS):
-            values = {g.values[local] for g in groups}
-            if len(values) != 1:
-                raise RuntimeError("R of element %d is not constant over groups" % (TILE_ELEMENTS * tile + local))
-            results[TILE_ELEMENTS * tile + local] = values.pop()
-    return [results[element] for element in range(ARRAY_ELEMENTS)]
+        stim = tile_stimulus(windows, coefs, tile, case.frames, TAPS_USED)
+        for f in range(case.frames):
+            stim.tones.append((CLEAR + FRAME * f + 64,) + tone_for_frame(case.step, f))
+        stim.config.append((0, case.channel, case.frames_log2, True))
+        for group in run_tile(stim).corr:
+            if group.group >= STEADY_GROUP:
+                row = groups.setdefault(group.group, [None] * ARRAY_ELEMENTS)
+                row[TILE_ELEMENTS * tile:TILE_ELEMENTS * (tile + 1)] = group.values
+    return groups
 
 
-def loop_expect_lines(results):
-    lines = ["%016x" % ((ROUNDS_MAX << 8) | ROUNDS_MIN)]
-    lines += ["%016x" % ((unsigned(r[0], 24) << 24) | unsigned(r[1], 24)) for r in results]
+def trajectory(case, results, rounds):
+    # gains and sticky saturation after each round, from K = 1.0, for per-round results
     gains = [UNITY_GAIN] * ARRAY_ELEMENTS
     saturated = [False] * ARRAY_ELEMENTS
-    for rounds in range(ROUNDS_MAX + 1):
-        if rounds > 0:
-            for element, result in enumerate(results):
-                gains[element], hit = loop_update(gains[element], result, TARGET, LOOP_SHIFT_VALUE)
-                saturated[element] |= hit
+    steps = [(list(gains), list(saturated))]
+    for index in range(rounds):
+        for element in range(ARRAY_ELEMENTS):
+            gains[element], hit = loop_update(gains[element], results[index][element], case.target, case.shift)
+            saturated[element] |= hit
+        steps.append((list(gains), list(saturated)))
+    return steps
+
+
+def converged(case, gain, result, rounds):
+    # the bench's own check: the error of K R shrinks at least as fast as the slowest update allows
+    largest = max(abs(result[0]), abs(result[1]))
+    if largest < 64:
+        return gain == UNITY_GAIN
+    m = largest.bit_length() - 1
+    r = complex(result[0], result[1])
+    t = complex(case.target[0], case.target[1])
+    factor = 1 - abs(r) ** 2 / 2 ** (case.shift + 2 * m + 3)
+    k = complex(gain[0], gain[1]) / 16384
+    bound = 2 * factor ** rounds * abs(t - r) + 0.05 * abs(t) + 4 * abs(r) / 16384
+    return abs(t - k * r) <= bound
+
+
+def exact_loop_lines(case, results):
+    steps = trajectory(case, [results] * case.rounds_max, case.rounds_max)
+    lines = ["%016x" % ((case.rounds_max << 8) | case.rounds_min)]
+    lines += ["%016x" % ((unsigned(r[0], 24) << 24) | unsigned(r[1], 24)) for r in results]
+    for rounds, (gains, saturated) in enumerate(steps):
         for element in range(ARRAY_ELEMENTS):
             lines.append("%016x" % ((int(saturated[element]) << 32) | pair_word(gains[element])))
-    return lines, gains
+            if rounds >= case.rounds_min and not saturated[element] and not converged(case, gains[element], results[element], rounds):
+                raise RuntimeError("element %d fails the convergence check after %d rounds" % (element, rounds))
+    return lines, steps[-1][0]
 
 
-def loop_program():
+def drift_loop_lines(case, groups):
+    first = min(groups)
+    count = max(groups) + 1
+    seen = set()
+    for g in range(first, count):
+        key = tuple(groups[g])
+        if key in seen:
+            raise RuntimeError("group %d repeats the R of an earlier group" % g)
+        seen.add(key)
+
+    # every start group must give the same sticky saturation and pass the convergence check
+    flags = set()
+    for start in range(first, count - case.rounds_max):
+        steps = trajectory(case, [groups[start + n] for n in range(case.rounds_max)], case.rounds_max)
+        for rounds in range(case.rounds_min, case.rounds_max + 1):
+            gains, saturated = steps[rounds]
+            flags.add(any(saturated))
+            latest = groups[start + rounds - 1]
+            for element in range(ARRAY_ELEMENTS):
+                if not saturated[element] and not converged(case, gains[element], latest[element], rounds):
+                    raise RuntimeError("element %d fails the convergence check from group %d" % (element, start))
+    if len(flags) != 1:
+        raise RuntimeError("K_SATURATED depends on the first group")
+
+    lines = ["%016x" % ((int(flags.pop()) << 16) | (case.rounds_max << 8) | case.rounds_min)]
+    for g in range(count):
+        for element in range(ARRAY_ELEMENTS):
+            r = groups.get(g, [(0, 0)] * ARRAY_ELEMENTS)[element]
+            lines.append("%016x" % ((int(g >= first) << 48) | (unsigned(r[0], 24) << 24) | unsigned(r[1], 24)))
+    return lines
+
+
+def loop_program(case):
+    # the tone step goes first, so the phase accumulator steps from frame 0
     return [
-        (TONE_STEP, TONE_STEP_VALUE),
-        (TONE_CONFIG, (CORR_FRAMES_LOG2 << 8) | TONE_CHANNEL),
-        (TARGET_I, unsigned(TARGET[0], 24)),
-        (TARGET_Q, unsigned(TARGET[1], 24)),
-        (LOOP_SHIFT, LOOP_SHIFT_VALUE),
+        (TONE_STEP, case.step),
+        (TONE_CONFIG, (case.frames_log2 << 8) | case.channel),
+        (TARGET_I, unsigned(case.target[0], 24)),
+        (TARGET_Q, unsigned(case.target[1], 24)),
+        (LOOP_SHIFT, case.shift),
     ]
 
 
@@ -408,6 +489,8 @@ def main():
 
     coefs = lowpass_coefs(7000, 1.0 / BRANCHES, 0.15)
     sizes["top_coefs.hex"] = write_hex("top_coefs.hex", ["%016x" % word for word in pack_coef_words(coefs)])
+    coefs2 = lowpass_coefs(6100, 1.3 / BRANCHES, -0.25)
+    sizes["top_coefs2.hex"] = write_hex("top_coefs2.hex", ["%016x" % word for word in pack_coef_words(coefs2)])
 
     windows = traffic_windows(rng)
     sizes["top_elements_traffic.hex"] = write_hex("top_elements_traffic.hex", element_lines(windows))
@@ -419,7 +502,8 @@ def main():
                   for value in element for part in value if part in (32767, -32768))
     print("traffic channel parts at full scale: %d" % clipped)
 
-    table_a = steering_program(rng, table_addresses(), [(3, (12000, -5000)), (12, (-9000, 14000)), (17, (20000, 3000)), (26, (16384, 0))])
+    gains_a = [(3, (12000, -5000)), (12, (-9000, 14000)), (17, (20000, 3000)), (26, (16384, 0))]
+    table_a = steering_program(rng, table_addresses(), gains_a)
     table_b = steering_program(rng, table_addresses(), [])
     changed_word = table_b[len(table_b) // 2]
     table_b2 = [(changed_word[0], pair_word(random_pair(rng, 24000)))]
@@ -429,7 +513,8 @@ def main():
         "table_b2": table_b2,
         "ecc": ecc_program(table_a),
         "saturation": saturation_program(rng),
-        "loop": loop_program(),
+        "loop": loop_program(EXACT_LOOP),
+        "loop_drift": loop_program(DRIFT_LOOP),
     }
     for name, program in programs.items():
         sizes["top_prog_%s.hex" % name] = write_hex("top_prog_%s.hex" % name, program_lines(program))
@@ -446,30 +531,52 @@ def main():
     for name, program in configs.items():
         beams[name] = array_beams(channels, engine_weights(program))
         sizes["top_beams_%s.hex" % name] = write_hex("top_beams_%s.hex" % name, beam_lines(beams[name]))
+    channels2 = tile_channels(windows, coefs2)
+    beams["b2_coef2"] = array_beams(channels2, engine_weights(configs["b2"]))
+    sizes["top_beams_b2_coef2.hex"] = write_hex("top_beams_b2_coef2.hex", beam_lines(beams["b2_coef2"]))
     zero = [[(0, 0)] * (CHANNELS * BEAMS)] * FRAMES
-    # a single changed word (b2) moves one beam-channel, which a frame can leave unchanged
-    for first, second, least in [("a", None, 120), ("a", "b", 120), ("b", "b2", 110), ("a", "ecc", 110), ("a", "saturation", 120)]:
+    # a single changed word (b2, ecc) moves one beam-channel, which a frame can leave unchanged
+    pairs = [("a", None, 1.0), ("a", "b", 1.0), ("b", "b2", 0.9), ("a", "ecc", 0.9), ("a", "saturation", 1.0),
+             ("b2", "b2_coef2", 1.0)]
+    for first, second, fraction in pairs:
+        least = fraction * (FRAMES - 8)
         other = zero if second is None else beams[second]
         count = differing_frames(beams[first][8:], other[8:])
         print("frames 8 to %d where %s and %s differ: %d" % (FRAMES - 1, first, second or "zero", count))
         if count < least:
-            raise RuntimeError("configurations %s and %s are not told apart in every frame" % (first, second))
-    saturated = sum(1 for frame in beams["saturation"] for i, q in frame if max(abs(i), abs(q)) >= (1 << 19) - 1)
-    print("saturated beam parts in the saturation configuration: %d" % saturated)
+            raise RuntimeError("configurations %s and %s are told apart in too few frames" % (first, second))
+    wrapped = array_beams(channels, engine_weights(configs["saturation"], wrapped_weight))
+    count = differing_frames(beams["saturation"][8:], wrapped[8:])
+    print("frames 8 to %d where saturated and wrapped weights differ: %d" % (FRAMES - 1, count))
+    if count < FRAMES - 8:
+        raise RuntimeError("the saturation case does not tell saturated from wrapped weights")
 
-    settings, corner = loop_elements(coefs)
-    tone = tone_windows(settings)
+    settings, corner = loop_elements(EXACT_LOOP, coefs, True)
+    tone = tone_windows(EXACT_LOOP, settings)
     sizes["top_elements_tone.hex"] = write_hex("top_elements_tone.hex", element_lines(tone))
-    results = loop_results(tone, coefs)
+    groups = group_results(EXACT_LOOP, tone, coefs)
+    results = groups[STEADY_GROUP]
+    if any(row != results for row in groups.values()):
+        raise RuntimeError("R of the exact loop case changes from group to group")
     if results[28] != corner[3]:
         raise RuntimeError("corner element R differs between the search and the tile model")
-    lines, gains = loop_expect_lines(results)
+    lines, gains = exact_loop_lines(EXACT_LOOP, results)
     sizes["top_loop_expect.hex"] = write_hex("top_loop_expect.hex", lines)
     for element in (0, 1, 9, 27, 28, 29, 30, 31):
-        print("loop element %2d: R = %s, K after %d rounds = %s" % (element, results[element], ROUNDS_MAX, gains[element]))
+        print("loop element %2d: R = %s, K after %d rounds = %s" % (element, results[element], EXACT_LOOP.rounds_max, gains[element]))
+
+    settings, _ = loop_elements(DRIFT_LOOP, coefs, False)
+    drift = tone_windows(DRIFT_LOOP, settings)
+    sizes["top_elements_drift.hex"] = write_hex("top_elements_drift.hex", element_lines(drift))
+    groups = group_results(DRIFT_LOOP, drift, coefs)
+    sizes["top_loop_drift.hex"] = write_hex("top_loop_drift.hex", drift_loop_lines(DRIFT_LOOP, groups))
+    spread = max(abs(groups[g][0][0] - groups[STEADY_GROUP][0][0]) for g in groups)
+    print("drifting loop case: %d groups, R.i of element 0 moves by up to %d" % (len(groups), spread))
 
     total = sum(sizes.values())
     print("%d files, %.2f MB" % (len(sizes), total / 1e6))
+    if total > 3e6:
+        raise RuntimeError("top case files exceed 3 MB")
 
 
 if __name__ == "__main__":

@@ -168,7 +168,21 @@ def test_tile_impulse():
 
 
 if __name__ == "__main__":
+    import sys
+    import traceback
+
+    passed = 0
+    failed = 0
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):
-            function()
-            print("passed", name)
+            try:
+                function()
+            except Exception:
+                traceback.print_exc()
+                print("FAILED", name)
+                failed += 1
+            else:
+                print("passed", name)
+                passed += 1
+    print(f"model: {passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)

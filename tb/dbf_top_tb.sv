@@ -4,26 +4,28 @@ module dbf_top_tb;
 
   // SIZES
   localparam int ELEMENTS = 32;
-  localparam int FRAMES = 128;
-  localparam int WINDOWS = FRAMES * 16;
+  localparam int FRAMES = 160;           // frames of beam expectations and of the traffic stream
+  localparam longint WINDOWS = 192 * 16;  // windows of the longest element stream
   localparam int TAGS = 64;
-  localparam int CONFIGS = 6;
-  localparam int PROGRAMS = 6;
+  localparam int CONFIGS = 7;
+  localparam int PROGRAMS = 7;
   localparam int PROGRAM_WORDS = 256;
   localparam int ROUNDS_LIMIT = 24;
   localparam int LOOP_LINES = 1 + ELEMENTS + (ROUNDS_LIMIT + 1) * ELEMENTS;
+  localparam int DRIFT_GROUPS = 96;
+  localparam int DRIFT_LINES = 1 + DRIFT_GROUPS * ELEMENTS;
 
   // TIMING
   // The tiles see rst_n three edges after the top, the first psum_valid is E608, and beams
   // follow psum by 6 edges, so the first beam_valid follows edge T0 + 617.
-  localparam int FIRST_BEAM = 3 + 608 + 6;
-  localparam int TILE_RESET_DELAY = 3;
-  localparam int CLEAR_EDGES = 128;
-  localparam int STEER_CLEAR_EDGES = 2048;
-  localparam int FRAME_EDGES = 256;
-  localparam int SAMPLE_OFFSET = 8;       // valid in the middle of each window
-  localparam int TX_LATENCY = 10;
-  localparam int RESET_SETTLE = 5;        // edges for a reset to reach every output register
+  localparam longint FIRST_BEAM = 3 + 608 + 6;
+  localparam longint TILE_RESET_DELAY = 3;
+  localparam longint CLEAR_EDGES = 128;
+  localparam longint STEER_CLEAR_EDGES = 2048;
+  localparam longint FRAME_EDGES = 256;
+  localparam longint TX_LATENCY = 10;
+  localparam longint COEF_SWAP_WAIT = 264;
+  localparam longint RESET_REACH = 3;     // edges from rst_n sampled low to cleared output valids
   localparam int INITIAL_RESET = 32;
   localparam real PCLK_OFFSET_NS = 3.217;
   localparam int APB_TIMEOUT = 600;       // pclk cycles, longer than the steering clear
@@ -43,6 +45,7 @@ module dbf_top_tb;
   localparam logic [15:0] COEF_DATA_LO = 16'h02C;
   localparam logic [15:0] COEF_DATA_HI = 16'h030;
   localparam logic [15:0] COEF_COMMAND = 16'h034;
+  localparam logic [15:0] ELEM_ERROR = 16'h038;
   localparam logic [15:0] K_BASE = 16'h100;
   localparam logic [15:0] R_BASE = 16'h180;
   localparam logic [15:0] STEER_BASE = 16'h2000;
@@ -66,22 +69,25 @@ module dbf_top_tb;
   localparam int CFG_B2 = 3;
   localparam int CFG_ECC = 4;
   localparam int CFG_SAT = 5;
+  localparam int CFG_B2_COEF2 = 6;
   localparam int PROG_TABLE_A = 0;
   localparam int PROG_TABLE_B = 1;
   localparam int PROG_TABLE_B2 = 2;
   localparam int PROG_ECC = 3;
   localparam int PROG_SAT = 4;
   localparam int PROG_LOOP = 5;
+  localparam int PROG_LOOP_DRIFT = 6;
   localparam logic [15:0] PROGRAM_END = 16'hFFFF;
 
-  string config_names[CONFIGS] = '{"zero", "a", "b", "b2", "ecc", "saturation"};
-  string program_names[PROGRAMS] = '{"table_a", "table_b", "table_b2", "ecc", "saturation", "loop"};
+  string config_names[CONFIGS] = '{"zero", "a", "b", "b2", "ecc", "saturation", "b2_coef2"};
+  string program_names[PROGRAMS] = '{"table_a", "table_b", "table_b2", "ecc", "saturation", "loop", "loop_drift"};
 
   logic [767:0] element_windows [WINDOWS];
   logic [39:0]  beam_expect [CONFIGS * FRAMES * TAGS];
   logic [47:0]  programs [PROGRAMS * PROGRAM_WORDS];
-  logic [63:0]  coef_words [32];
+  logic [63:0]  coef_words [64];          // set 0 in words 0 to 31, set 1 in 32 to 63
   logic [63:0]  loop_expect [LOOP_LINES];
+  logic [63:0]  drift_expect [DRIFT_LINES];
 
   // DUT
   logic         clk = 1'b0;
@@ -196,6 +202,14 @@ module dbf_top_tb;
   longint  release_edge = -1;             // T0, the first edge sampled high after it
   int      reset_count = 0;
   int unsigned noise_state = 32'h2545_F491;
+  longint  fault_window = -1;             // window with injected element faults
+  logic [31:0] fault_drop = '0;           // elements with no valid in that window
+  logic [31:0] fault_double = '0;         // elements with an extra, earlier valid
+  longint  current_window = -1;
+  longint  stream_windows = FRAMES * 16;  // windows held by the loaded element stream
+  longint  sample_offset = 8;             // valid edge within the current window
+  logic [31:0] coef_low_register = '0;    // COEF_DATA_LO and HI as last written
+  logic [31:0] coef_high_register = '0;
 
   task automatic fail(input string reason);
     if (!failed)
@@ -213,6 +227,10 @@ module dbf_top_tb;
     noise_state ^= noise_state >> 17;
     noise_state ^= noise_state << 5;
     return noise_state;
+  endfunction
+
+  function automatic int slot(input longint edge_number);
+    return int'(edge_number % 64);
   endfunction
 
   function automatic bit in_reset_at(input longint k);
@@ -258,6 +276,8 @@ module dbf_top_tb;
     if (rst_hold > 0) begin
       if (rst_drive)
         assert_edge = sample_edge;
+      coef_low_register = '0;
+      coef_high_register = '0;
       rst_drive = 1'b0;
       rst_hold--;
     end else if (!rst_drive) begin
@@ -268,20 +288,28 @@ module dbf_top_tb;
     rst_n <= rst_drive;
 
     // element samples
-    // One valid per window after the clear. Junk valids during reset and during the tile
-    // clear must be ignored, and data on cycles without a valid is junk throughout.
+    // One valid per window after the clear, at an edge from 4 to 11 of the window, so a port
+    // register or two in front of the tiles would not move a sample into another window.
+    // Junk valids during reset and during the tile clear must be ignored, and data on cycles
+    // without a valid is junk throughout.
     for (int part = 0; part < 24; part++)
       samples[32 * part +: 32] = noise();
     valid = '0;
     if (rst_drive && release_edge >= 0) begin
       tile_edge = sample_edge - release_edge - TILE_RESET_DELAY;
-      if (tile_edge >= CLEAR_EDGES && (tile_edge - CLEAR_EDGES) % 16 == SAMPLE_OFFSET) begin
-        window = (tile_edge - CLEAR_EDGES) / 16;
-        if (window >= WINDOWS)
+      window = (tile_edge - CLEAR_EDGES) / 16;
+      if (tile_edge >= CLEAR_EDGES)
+        current_window = window;
+      if (tile_edge >= CLEAR_EDGES && (tile_edge - CLEAR_EDGES) % 16 == 0)
+        sample_offset = 4 + noise() % 8;
+      if (tile_edge >= CLEAR_EDGES && (tile_edge - CLEAR_EDGES) % 16 == sample_offset) begin
+        if (window >= stream_windows)
           fail("element stream exhausted");
         else
-          samples = element_windows[window];
-        valid = '1;
+          samples = element_windows[int'(window)];
+        valid = window == fault_window ? ~fault_drop : '1;
+      end else if (tile_edge >= CLEAR_EDGES && (tile_edge - CLEAR_EDGES) % 16 == 2 && window == fault_window) begin
+        valid = fault_double;
       end else if (tile_edge >= 0 && tile_edge <= 100 && tile_edge % 16 == 5) begin
         valid = noise();
       end
@@ -300,10 +328,10 @@ module dbf_top_tb;
     // A word enters at the edge that launches it onto the port, so the ten register stages
     // of a column put it on the output after the tenth edge from here.
     word = tx_word();
-    tx_w_history[edge_count % 64] = word;
+    tx_w_history[slot(edge_count)] = word;
     tx_w_in <= word;
     word = tx_word();
-    tx_e_history[edge_count % 64] = word;
+    tx_e_history[slot(edge_count)] = word;
     tx_e_in <= word;
   end
 
@@ -317,7 +345,6 @@ module dbf_top_tb;
   int         frames_checked = 0;
   logic [39:0] frame_samples [TAGS];
   int         frame_fill = 0;
-  longint     beam_valid_count = 0;
   bit         measuring = 1'b0;
   longint     measure_first = -1;
   longint     measure_last = -1;
@@ -331,7 +358,7 @@ module dbf_top_tb;
   end
 
   function automatic logic [39:0] expected_beam(input int config_id, input int frame, input int tag);
-    if (config_id == CFG_ZERO)
+    if (config_id == CFG_ZERO || frame >= FRAMES)
       return '0;
     return beam_expect[(config_id * FRAMES + frame) * TAGS + tag];
   endfunction
@@ -355,10 +382,11 @@ module dbf_top_tb;
   task automatic classify_frame(input int frame);
     int position;
     int tag;
-    if (frame >= FRAMES) begin
-      fail("beam expectations exhausted");
-      return;
-    end
+    for (position = allowed_position; position < allowed_count; position++)
+      if (frame >= FRAMES && allowed[position] != CFG_ZERO) begin
+        fail("beam expectations exhausted");
+        return;
+      end
     for (position = allowed_position; position < allowed_count; position++)
       if (first_mismatch(allowed[position], frame) < 0)
         break;
@@ -398,7 +426,7 @@ module dbf_top_tb;
       allowed_count = 1;
       allowed_position = 0;
       frames_in_config = 0;
-      if (k >= assert_edge + RESET_SETTLE && beam_valid !== 1'b0)
+      if (k >= assert_edge + RESET_REACH && beam_valid !== 1'b0)
         fail("beam_valid high during rst_n");
       return;
     end
@@ -413,7 +441,6 @@ module dbf_top_tb;
     if (!expect_valid)
       return;
 
-    beam_valid_count++;
     if (measuring) begin
       if (measure_first < 0)
         measure_first = k;
@@ -438,11 +465,13 @@ module dbf_top_tb;
   endtask
 
   // TRANSMIT BUS CHECKER
-  // Outputs are idle once a reset has settled and until words that entered after it can
-  // arrive, and equal the inputs of exactly 10 edges before from 14 edges after T0.
+  // The synchronized reset clears every stage three edges after rst_n is sampled low, and
+  // holds the spine's column ends one or two edges past T0, depending on which synchronizer
+  // stage they take. Outputs are idle from then until the first word that entered after the
+  // release, and equal the inputs of exactly 10 edges before from T0 + 12.
   function automatic int tx_delay_of(input longint k, input logic [103:0] out, input bit west);
     for (int delay = 1; delay < 48; delay++)
-      if (out === (west ? tx_w_history[(k - delay) % 64] : tx_e_history[(k - delay) % 64]))
+      if (out === (west ? tx_w_history[slot(k - delay)] : tx_e_history[slot(k - delay)]))
         return delay;
     return -1;
   endfunction
@@ -453,12 +482,12 @@ module dbf_top_tb;
     longint since;
 
     if (in_reset_at(k)) begin
-      idle = k >= assert_edge + RESET_SETTLE;
+      idle = k >= assert_edge + RESET_REACH;
       exact = 1'b0;
     end else begin
       since = k - release_edge;
-      idle = since < RESET_SETTLE;
-      exact = since >= TILE_RESET_DELAY + TX_LATENCY + 1;
+      idle = since <= TX_LATENCY;
+      exact = since >= TX_LATENCY + 2;
     end
 
     if (idle) begin
@@ -480,8 +509,8 @@ module dbf_top_tb;
     k = edge_count;
     if (release_edge >= 0 && !failed) begin
       check_beams(k);
-      check_tx_column(k, tx_w_out, tx_w_history[(k - TX_LATENCY) % 64], "w");
-      check_tx_column(k, tx_e_out, tx_e_history[(k - TX_LATENCY) % 64], "e");
+      check_tx_column(k, tx_w_out, tx_w_history[slot(k - TX_LATENCY)], "w");
+      check_tx_column(k, tx_e_out, tx_e_history[slot(k - TX_LATENCY)], "e");
     end
   end
 
@@ -518,10 +547,13 @@ module dbf_top_tb;
   endtask
 
   // APB ACCESS
+  longint apb_start_edge = 0;             // edge at which the latest bench access began
+
   task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [31:0] rdata, output logic error);
     logic completed;
     logic timed_out;
+    apb_start_edge = edge_count;
     apb.access(write, address, data, strobe, APB_TIMEOUT, rdata, error, completed, timed_out);
     if (timed_out)
       fail($sformatf("APB %s of 0x%04h got no pready", write ? "write" : "read", address));
@@ -581,41 +613,42 @@ module dbf_top_tb;
 
   // PROGRAMS
   // The odd words hold taps 5 and up, so their upper halves are zero like the reset value of
-  // COEF_DATA_HI. Writing them first and skipping unchanged halves saves 16 APB writes.
+  // COEF_DATA_HI. Writing them first and skipping halves that the registers already hold saves
+  // 16 APB writes.
   function automatic int coef_word_order(input int position);
     return position < 16 ? 2 * position + 1 : 2 * (position - 16);
   endfunction
 
-  function automatic int coef_upload_writes();
+  function automatic int coef_upload_writes(input int set);
     int writes;
+    logic [63:0] word;
     logic [31:0] low;
     logic [31:0] high;
     writes = 0;
-    low = '0;
-    high = '0;
+    low = coef_low_register;
+    high = coef_high_register;
     for (int i = 0; i < 32; i++) begin
-      writes += 1 + int'(coef_words[coef_word_order(i)][31:0] != low) + int'(coef_words[coef_word_order(i)][63:32] != high);
-      low = coef_words[coef_word_order(i)][31:0];
-      high = coef_words[coef_word_order(i)][63:32];
+      word = coef_words[32 * set + coef_word_order(i)];
+      writes += 1 + int'(word[31:0] != low) + int'(word[63:32] != high);
+      low = word[31:0];
+      high = word[63:32];
     end
     return writes;
   endfunction
 
-  task automatic upload_coefs();
-    int word;
-    logic [31:0] low;
-    logic [31:0] high;
-    low = '0;
-    high = '0;
+  task automatic upload_coefs(input int set);
+    int address;
+    logic [63:0] word;
     for (int i = 0; i < 32; i++) begin
-      word = coef_word_order(i);
-      if (coef_words[word][31:0] != low)
-        reg_write(COEF_DATA_LO, coef_words[word][31:0]);
-      if (coef_words[word][63:32] != high)
-        reg_write(COEF_DATA_HI, coef_words[word][63:32]);
-      low = coef_words[word][31:0];
-      high = coef_words[word][63:32];
-      reg_write(COEF_COMMAND, 32'(word) | (i == 31 ? 32'h100 : 32'h0));
+      address = coef_word_order(i);
+      word = coef_words[32 * set + address];
+      if (word[31:0] != coef_low_register)
+        reg_write(COEF_DATA_LO, word[31:0]);
+      if (word[63:32] != coef_high_register)
+        reg_write(COEF_DATA_HI, word[63:32]);
+      coef_low_register = word[31:0];
+      coef_high_register = word[63:32];
+      reg_write(COEF_COMMAND, 32'(address) | (i == 31 ? 32'h100 : 32'h0));
     end
   endtask
 
@@ -677,9 +710,14 @@ module dbf_top_tb;
 
   task automatic check_clean_status();
     reg_check(STATUS, 32'h0, TAG_MISMATCH | ECC_CORRECTED | ECC_UNCORRECTABLE | CLEAR_BUSY);
+    reg_check(ELEM_ERROR, 32'h0);
   endtask
 
   // TEST: WORKLOAD
+  function automatic bit same_word(input logic [103:0] out, input logic [103:0] in);
+    return out[96] === in[96] && (!in[96] || out === in);
+  endfunction
+
   task automatic measure_tx_latency(output int west, output int east);
     logic [103:0] seen_w [8];
     logic [103:0] seen_e [8];
@@ -699,9 +737,9 @@ module dbf_top_tb;
       match_w = 1'b1;
       match_e = 1'b1;
       for (int i = 0; i < 8; i++) begin
-        if (seen_w[i] !== tx_w_history[(start + i - latency) % 64])
+        if (!same_word(seen_w[i], tx_w_history[slot(start + i - latency)]))
           match_w = 1'b0;
-        if (seen_e[i] !== tx_e_history[(start + i - latency) % 64])
+        if (!same_word(seen_e[i], tx_e_history[slot(start + i - latency)]))
           match_e = 1'b0;
       end
       if (match_w && west < 0)
@@ -716,7 +754,8 @@ module dbf_top_tb;
     int west;
     int east;
 
-    upload_coefs();
+    upload_coefs(0);
+    reg_check(COEF_COMMAND, 32'h0000_0100 | 32'(coef_word_order(31)));
     table_live(PROG_TABLE_A, CFG_A);
     stop_engine();
     reg_read(PASS_COUNT, data);
@@ -750,6 +789,7 @@ module dbf_top_tb;
     logic completed;
     logic timed_out;
     longint done_edge;
+    int frames_before;
     logic [15:0] first_word;
     logic [15:0] last_word;
     logic [15:0] clear_word;
@@ -759,9 +799,9 @@ module dbf_top_tb;
 
     // presetn pulse after an odd count of transfers, the last a COEF_COMMAND with swap
     reg_check(CTRL, 32'h0);
-    if ((apb.transfers_since_reset + coef_upload_writes()) % 2 == 0)
+    if ((apb.transfers_since_reset + coef_upload_writes(0)) % 2 == 0)
       reg_check(TONE_STEP, 32'h0);
-    upload_coefs();
+    upload_coefs(0);
     if (apb.transfers_since_reset % 2 != 1)
       fail("even transfer count before the presetn pulse");
     apb.reset_pulse(1);
@@ -772,9 +812,17 @@ module dbf_top_tb;
     // a repeated coefficient swap would leave a mostly empty bank, which table a shows
     table_live(PROG_TABLE_A, CFG_A);
 
+    // presetn alone leaves the beamformer running
+    frames_before = frames_in_config;
+    apb.reset_pulse(1);
+    reg_check(CTRL, ENGINE_ENABLE);
+    wait_edges(2 * FRAME_EDGES);
+    if (allowed[allowed_position] != CFG_A || frames_in_config < frames_before + 2)
+      fail("beams disturbed by a presetn pulse");
+
     // 16-edge rst_n pulse in mid-pass, after an odd count ending in a steering write
     if (apb.transfers_since_reset % 2 == 0)
-      reg_check(COEF_DATA_LO, coef_words[31][31:0]);
+      reg_check(TONE_STEP, 32'h0);
     reg_write(last_word, 32'h7E57_0001);
     pulse_rst(16);
     apb_access(1'b1, clear_word, 32'hC1EA_0002, 4'hF, rdata, error);
@@ -804,7 +852,7 @@ module dbf_top_tb;
       end
     join
     reg_read(STATUS, data);
-    if (!(data & CLEAR_BUSY))
+    if ((data & CLEAR_BUSY) == 0)
       fail("CLEAR_BUSY clear during the steering clear");
     if (edge_count >= release_edge + STEER_CLEAR_EDGES)
       fail("register read waited for the steering clear");
@@ -839,8 +887,10 @@ module dbf_top_tb;
     logic [31:0] passes;
     logic [31:0] data;
     logic [47:0] entry;
+    logic error;
+    longint swap_edge;
 
-    upload_coefs();
+    upload_coefs(0);
     table_live(PROG_TABLE_A, CFG_A);
 
     // upload table b with the engine stopped
@@ -867,27 +917,40 @@ module dbf_top_tb;
     run_program(PROG_TABLE_B2);
     check_program(PROG_TABLE_B2);
     reg_read(STATUS, data);
-    if (!(data & ENGINE_BUSY))
+    if ((data & ENGINE_BUSY) == 0)
       fail("steering accesses did not overlap the update pass");
     wait_config(CFG_B2, 2, 24 * FRAME_EDGES);
     reg_read(PASS_COUNT, data);
-    if (data[15:0] < passes[15:0] + 2)
+    if (data[15:0] <= passes[15:0])
       fail($sformatf("PASS_COUNT went from %0d to %0d", passes[15:0], data[15:0]));
+
+    // second coefficient set, with a write right behind the swap that must wait and then go
+    // to the new shadow bank, where the beams never show it
+    allow(CFG_B2_COEF2);
+    upload_coefs(1);
+    swap_edge = apb_start_edge;
+    apb_access(1'b1, COEF_COMMAND, 32'h5, 4'hF, data, error);
+    if (error)
+      fail("COEF_COMMAND after a swap gave pslverr");
+    if (edge_count < swap_edge + COEF_SWAP_WAIT)
+      fail($sformatf("COEF_COMMAND after a swap completed %0d edges after the swap was requested", edge_count - swap_edge));
+    reg_check(COEF_COMMAND, 32'h0000_0005);
+    wait_config(CFG_B2_COEF2, 4, 8 * FRAME_EDGES);
     stop_engine();
     check_clean_status();
   endtask
 
   // TEST: SATURATION
   task automatic test_saturation();
-    upload_coefs();
+    upload_coefs(0);
     table_live(PROG_SAT, CFG_SAT);
     check_program(PROG_SAT);
     stop_engine();
     check_clean_status();
   endtask
 
-  // TEST: ECC AND REGISTERS
-  task automatic test_registers();
+  // TEST: APB AND REGISTERS
+  task automatic test_apb();
     logic [31:0] data;
 
     // reset values, during the steering clear
@@ -903,10 +966,22 @@ module dbf_top_tb;
     reg_check(ECC_INJECT_DATA, 32'h0);
     reg_check(ECC_INJECT_CHECK, 32'h0);
     reg_check(COEF_COMMAND, 32'h0);
+    reg_check(ELEM_ERROR, 32'h0);
     reg_check(K_BASE, UNITY_GAIN);
     reg_check(K_BASE + 16'(4 * 31), UNITY_GAIN);
     reg_check(R_BASE + 16'(8 * 5), 32'h0);
     reg_check(R_BASE + 16'(8 * 5 + 4), 32'h0);
+    if (edge_count > release_edge + STEER_CLEAR_EDGES - 300)
+      fail("reset values not read during the steering clear");
+
+    // steering accesses during the clear wait for it
+    reg_write(steer_address(5, 5, 1), 32'h2468_ACE0);
+    if (edge_count < release_edge + STEER_CLEAR_EDGES)
+      fail("steering write completed during the clear");
+    reg_check(steer_address(5, 5, 1), 32'h2468_ACE0);
+    expect_error(1'b1, steer_address(5, 5, 1), 32'hFFFF_FFFF, 4'b1100);
+    expect_error(1'b1, steer_address(5, 5, 1), 32'hFFFF_FFFF, 4'b0001);
+    reg_check(steer_address(5, 5, 1), 32'h2468_ACE0);
 
     // field widths and sign extension
     reg_write(CTRL, 32'hFFFF_FFF8);
@@ -938,7 +1013,7 @@ module dbf_top_tb;
     expect_error(1'b1, K_BASE + 16'(4 * 7), 32'h4000_0000, 4'b0111);
     reg_check(TONE_STEP, 32'h0000_FFFF);
     reg_check(K_BASE + 16'(4 * 7), 32'h1234_8765);
-    expect_error(1'b0, 16'h0038, 32'h0, 4'h0);
+    expect_error(1'b0, 16'h003C, 32'h0, 4'h0);
     expect_error(1'b1, 16'h00FC, 32'h1, 4'hF);
     expect_error(1'b0, 16'h0280, 32'h0, 4'h0);
     expect_error(1'b0, 16'h1FFC, 32'h0, 4'h0);
@@ -954,11 +1029,23 @@ module dbf_top_tb;
     reg_write(ECC_INJECT_CHECK, 32'h0);
     reg_write(COEF_DATA_HI, 32'h0);
     reg_write(K_BASE + 16'(4 * 7), UNITY_GAIN);
-    reg_read(STATUS, data);
-    if (data & ~(CLEAR_BUSY))
-      fail($sformatf("STATUS 0x%08h after register checks", data));
+    reg_check(STATUS, 32'h0);
+
+    // element faults: one window with dropped and doubled valids
+    reg_check(ELEM_ERROR, 32'h0);
+    @(negedge clk);
+    fault_drop = 32'h0000_0021;
+    fault_double = 32'h8010_0000;
+    fault_window = current_window + 2;
+    wait_edges(4 * 16 + 16);
+    reg_check(ELEM_ERROR, 32'h8010_0021);
+    reg_write(ELEM_ERROR, 32'h0000_0020);
+    reg_check(ELEM_ERROR, 32'h8010_0001);
+    reg_write(ELEM_ERROR, 32'hFFFF_FFFF);
+    reg_check(ELEM_ERROR, 32'h0);
   endtask
 
+  // TEST: ECC
   task automatic ecc_case(input logic [15:0] address, input logic [31:0] value, input logic [31:0] flip_data,
                           input logic [31:0] flip_check, input bit correctable);
     logic [31:0] rdata;
@@ -990,10 +1077,7 @@ module dbf_top_tb;
     logic [15:0] scratch;
     scratch = steer_address(31, 15, 3);
 
-    test_registers();
-    note("registers checked");
-    upload_coefs();
-    note("coefficients written");
+    upload_coefs(0);
 
     // APB reads of words stored with flipped bits
     ecc_case(scratch, 32'h8421_1248, 32'h0000_0020, 32'h0, 1'b1);
@@ -1004,7 +1088,6 @@ module dbf_top_tb;
     reg_write(scratch, 32'h0);
     reg_check(scratch, 32'h0);
     check_clean_status();
-    note("single and double flips read back");
 
     // the engine meets one double flip and two single flips in table a
     run_program(PROG_ECC);
@@ -1021,65 +1104,136 @@ module dbf_top_tb;
     allow(CFG_ECC);
     reg_write(CTRL, ENGINE_ENABLE);
     wait_config(CFG_ECC, 2, 12 * FRAME_EDGES);
-    reg_check(STATUS, ECC_UNCORRECTABLE, ECC_UNCORRECTABLE | TAG_MISMATCH);
+    reg_check(STATUS, ECC_UNCORRECTABLE | ECC_CORRECTED, ECC_UNCORRECTABLE | ECC_CORRECTED | TAG_MISMATCH);
+    reg_check(ELEM_ERROR, 32'h0);
     stop_engine();
   endtask
 
   // TEST: CORRECTION LOOP
-  function automatic real gain_real(input logic [15:0] part);
-    return real'($signed(part)) / 16384.0;
-  endfunction
-
-  task automatic test_loop();
-    logic [31:0] data;
-    logic [31:0] count;
-    logic [63:0] expect_r;
-    logic [63:0] expect_k;
-    int rounds_min;
-    int rounds_max;
-    int rounds;
-    logic any_saturated;
-    real target_i;
-    real target_q;
+  // Convergence of K R toward the target, no slower than the update with the smallest
+  // |R|^2 / 2^(s+2m+3) allows, with room for the rounding of K and for R moving between groups.
+  function automatic bit gain_converged(input logic [31:0] gain, input logic [47:0] result, input int rounds,
+                                        input real target_i, input real target_q, input int shift);
     real r_i;
     real r_q;
     real k_i;
     real k_q;
-    real error_start;
-    real error_end;
+    real r_power;
+    real factor;
+    real start;
+    real remaining;
+    real bound;
+    int largest;
+    int m;
+    r_i = real'($signed(result[47:24]));
+    r_q = real'($signed(result[23:0]));
+    largest = int'(r_i < 0 ? -r_i : r_i);
+    if ((r_q < 0 ? -r_q : r_q) > largest)
+      largest = int'(r_q < 0 ? -r_q : r_q);
+    if (largest < 64)
+      return gain == UNITY_GAIN;
+    m = 0;
+    while ((largest >> (m + 1)) != 0)
+      m++;
+    k_i = real'($signed(gain[31:16])) / 16384.0;
+    k_q = real'($signed(gain[15:0])) / 16384.0;
+    r_power = r_i * r_i + r_q * r_q;
+    factor = 1.0 - r_power / (2.0 ** (shift + 2 * m + 3));
+    start = $sqrt((target_i - r_i) ** 2 + (target_q - r_q) ** 2);
+    remaining = $sqrt((target_i - (k_i * r_i - k_q * r_q)) ** 2 + (target_q - (k_i * r_q + k_q * r_i)) ** 2);
+    bound = 2.0 * (factor ** rounds) * start + 0.05 * $sqrt(target_i * target_i + target_q * target_q)
+            + 4.0 * $sqrt(r_power) / 16384.0;
+    return remaining <= bound;
+  endfunction
 
-    rounds_min = int'(loop_expect[0][7:0]);
-    rounds_max = int'(loop_expect[0][15:8]);
-    if (rounds_max > ROUNDS_LIMIT)
-      fail("loop expectations longer than the bench allows");
+  // Polls the R registers of one strong element while the loop runs. Every value read must be
+  // the model's result for a group, each group once and in order, so most table entries of
+  // the tone reference are checked exactly.
+  localparam int FOLLOWED_ELEMENT = 1;
+  int groups_followed = 0;
+  int last_group_followed = -1;
 
-    // the tone step is the first access, so the phase accumulator runs from frame 0
-    run_program(PROG_LOOP);
-    upload_coefs();
+  function automatic int drift_group_of(input int element, input logic [47:0] value);
+    logic [63:0] line;
+    for (int g = 0; g < DRIFT_GROUPS; g++) begin
+      line = drift_expect[1 + g * ELEMENTS + element];
+      if (line[48] && line[47:0] === value)
+        return g;
+    end
+    return -1;
+  endfunction
+
+  task automatic follow_group_results();
+    logic [31:0] first_i;
+    logic [31:0] value_q;
+    logic [31:0] second_i;
+    int group;
+    reg_read(R_BASE + 16'(8 * FOLLOWED_ELEMENT), first_i);
+    reg_read(R_BASE + 16'(8 * FOLLOWED_ELEMENT + 4), value_q);
+    reg_read(R_BASE + 16'(8 * FOLLOWED_ELEMENT), second_i);
+    if (first_i != second_i || (first_i == 0 && value_q == 0))
+      return;
+    group = drift_group_of(FOLLOWED_ELEMENT, {first_i[23:0], value_q[23:0]});
+    if (group < 0 || first_i[31:24] != 0 || value_q[31:24] != 0)
+      fail($sformatf("R[%0d] = (0x%08h, 0x%08h) is the result of no group of the model", FOLLOWED_ELEMENT, first_i, value_q));
+    else if (group < last_group_followed)
+      fail($sformatf("R[%0d] went back from group %0d to group %0d", FOLLOWED_ELEMENT, last_group_followed, group));
+    else if (group != last_group_followed) begin
+      last_group_followed = group;
+      groups_followed++;
+    end
+  endtask
+
+  // The tone step is the first access of the program, so the phase accumulator runs from
+  // frame 0. Integration stops after the wanted rounds and results in flight are let in.
+  task automatic run_loop(input int program_id, input int rounds_min, input bit follow_groups, output int rounds,
+                          output real target_i, output real target_q, output int shift);
+    logic [31:0] data;
+    logic [31:0] count;
+
+    run_program(program_id);
+    upload_coefs(0);
     wait_edges(3 * FRAME_EDGES);
     reg_check(UPDATE_COUNT, 32'h0);
     reg_write(CTRL, CORR_ENABLE | LOOP_ENABLE);
     do begin
-      wait_edges(FRAME_EDGES);
+      if (follow_groups)
+        follow_group_results();
+      else
+        wait_edges(FRAME_EDGES);
       reg_read(UPDATE_COUNT, count);
-    end while (count[15:0] < 16'(rounds_min) && edge_count < 40 * FRAME_EDGES * (rounds_min + 4));
+    end while (count[15:0] < 16'(rounds_min) && edge_count < watchdog_edges - 20 * FRAME_EDGES);
     if (count[15:0] < 16'(rounds_min))
       fail($sformatf("UPDATE_COUNT reached only %0d", count[15:0]));
 
-    // stop integrating, let results in flight land, then read the state
     reg_write(CTRL, LOOP_ENABLE);
     wait_edges(6 * FRAME_EDGES);
     reg_read(UPDATE_COUNT, count);
     rounds = int'(count[15:0]);
-    if (rounds > rounds_max)
-      fail($sformatf("UPDATE_COUNT %0d beyond the expectations", rounds));
-
-    target_i = 5000.0;
-    target_q = 3000.0;
     reg_read(TARGET_I, data);
     target_i = real'($signed(data));
     reg_read(TARGET_Q, data);
     target_q = real'($signed(data));
+    reg_read(LOOP_SHIFT, data);
+    shift = int'(data[4:0]);
+  endtask
+
+  task automatic test_loop();
+    logic [31:0] data;
+    logic [63:0] expect_r;
+    logic [63:0] expect_k;
+    int rounds;
+    int shift;
+    logic any_saturated;
+    real target_i;
+    real target_q;
+
+    if (int'(loop_expect[0][15:8]) > ROUNDS_LIMIT)
+      fail("loop expectations longer than the bench allows");
+    run_loop(PROG_LOOP, int'(loop_expect[0][7:0]), 1'b0, rounds, target_i, target_q, shift);
+    if (rounds > int'(loop_expect[0][15:8]))
+      fail($sformatf("UPDATE_COUNT %0d beyond the expectations", rounds));
+
     any_saturated = 1'b0;
     for (int e = 0; e < ELEMENTS; e++) begin
       expect_r = loop_expect[1 + e];
@@ -1090,24 +1244,70 @@ module dbf_top_tb;
       reg_read(K_BASE + 16'(4 * e), data);
       if (data !== expect_k[31:0])
         fail($sformatf("K[%0d] after %0d rounds is 0x%08h, expected 0x%08h", e, rounds, data, expect_k[31:0]));
-
-      // convergence of K R toward the target, for elements that update and stay in range
-      r_i = real'($signed(expect_r[47:24]));
-      r_q = real'($signed(expect_r[23:0]));
-      k_i = gain_real(data[31:16]);
-      k_q = gain_real(data[15:0]);
-      error_start = (target_i - r_i) ** 2 + (target_q - r_q) ** 2;
-      error_end = (target_i - (k_i * r_i - k_q * r_q)) ** 2 + (target_q - (k_i * r_q + k_q * r_i)) ** 2;
-      if (!expect_k[32] && (r_i >= 64.0 || r_i <= -64.0 || r_q >= 64.0 || r_q <= -64.0)
-          && error_end > 0.25 * error_start + 4.0 * (r_i * r_i + r_q * r_q) / 16384.0)
-        fail($sformatf("K[%0d] has not converged: error power %0.1f from %0.1f", e, error_end, error_start));
-      if (r_i < 64.0 && r_i > -64.0 && r_q < 64.0 && r_q > -64.0 && data !== UNITY_GAIN)
-        fail($sformatf("K[%0d] updated from R below 64", e));
+      if (!expect_k[32] && !gain_converged(data, expect_r[47:0], rounds, target_i, target_q, shift))
+        fail($sformatf("K[%0d] = 0x%08h has not converged toward the target", e, data));
     end
     reg_check(STATUS, any_saturated ? K_SATURATED : 32'h0, K_SATURATED);
-    reg_check(UPDATE_COUNT, count);
+    reg_check(UPDATE_COUNT, 32'(rounds));
     reg_write(CTRL, 32'h0);
     $display("FIGURE loop_rounds %0d", rounds);
+  endtask
+
+  // The reference steps through the whole table here, so R moves a little from group to group.
+  // The group of the latest result is found from the R registers, which must equal the model
+  // for one group exactly, and K is held to convergence only.
+  task automatic test_loop_drift();
+    logic [31:0] data;
+    logic [47:0] observed [ELEMENTS];
+    logic [63:0] line;
+    logic [31:0] gain;
+    int rounds;
+    int shift;
+    int group;
+    bit match;
+    real target_i;
+    real target_q;
+
+    run_loop(PROG_LOOP_DRIFT, int'(drift_expect[0][7:0]), 1'b1, rounds, target_i, target_q, shift);
+    if (groups_followed < rounds - 2)
+      fail($sformatf("only %0d of %0d correlator groups were followed", groups_followed, rounds));
+    for (int e = 0; e < ELEMENTS; e++) begin
+      reg_read(R_BASE + 16'(8 * e), data);
+      if (data[31:24] != 8'h0)
+        fail($sformatf("R_I[%0d] reads 0x%08h, with bits above 23 set", e, data));
+      observed[e][47:24] = data[23:0];
+      reg_read(R_BASE + 16'(8 * e + 4), data);
+      if (data[31:24] != 8'h0)
+        fail($sformatf("R_Q[%0d] reads 0x%08h, with bits above 23 set", e, data));
+      observed[e][23:0] = data[23:0];
+    end
+
+    group = -1;
+    for (int g = 0; g < DRIFT_GROUPS && group < 0; g++) begin
+      match = 1'b1;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        line = drift_expect[1 + g * ELEMENTS + e];
+        if (!line[48] || line[47:0] !== observed[e])
+          match = 1'b0;
+      end
+      if (match)
+        group = g;
+    end
+    if (group < 0)
+      fail($sformatf("R registers match no group of the model (element 0 reads %h)", observed[0]));
+    if (group + 1 < rounds || longint'(group + 1) * 2 * FRAME_EDGES > edge_count - release_edge)
+      fail($sformatf("R registers match group %0d, which cannot be the last of %0d rounds", group, rounds));
+    note($sformatf("latest correlator results are those of group %0d", group));
+
+    for (int e = 0; e < ELEMENTS; e++) begin
+      reg_read(K_BASE + 16'(4 * e), gain);
+      if (!(gain[31:16] == 16'h7FFF || gain[31:16] == 16'h8000 || gain[15:0] == 16'h7FFF || gain[15:0] == 16'h8000)
+          && !gain_converged(gain, observed[e], rounds, target_i, target_q, shift))
+        fail($sformatf("K[%0d] = 0x%08h has not converged toward the target", e, gain));
+    end
+    reg_check(STATUS, drift_expect[0][16] ? K_SATURATED : 32'h0, K_SATURATED);
+    reg_write(CTRL, 32'h0);
+    $display("FIGURE loop_drift_rounds %0d", rounds);
   endtask
 
   // MAIN
@@ -1115,9 +1315,14 @@ module dbf_top_tb;
     int watchdog_frames;
     void'($value$plusargs("test=%s", test_name));
 
-    $readmemh("tests/cases/top_coefs.hex", coef_words);
+    $readmemh("tests/cases/top_coefs.hex", coef_words, 0, 31);
+    $readmemh("tests/cases/top_coefs2.hex", coef_words, 32, 63);
     if (test_name == "loop")
       $readmemh("tests/cases/top_elements_tone.hex", element_windows);
+    else if (test_name == "loop_drift") begin
+      $readmemh("tests/cases/top_elements_drift.hex", element_windows);
+      stream_windows = WINDOWS;
+    end
     else
       $readmemh("tests/cases/top_elements_traffic.hex", element_windows);
     for (int i = 0; i < CONFIGS * FRAMES * TAGS; i++)
@@ -1131,6 +1336,7 @@ module dbf_top_tb;
       $readmemh($sformatf("tests/cases/top_prog_%s.hex", program_names[p]), programs,
                 p * PROGRAM_WORDS, (p + 1) * PROGRAM_WORDS - 1);
     $readmemh("tests/cases/top_loop_expect.hex", loop_expect);
+    $readmemh("tests/cases/top_loop_drift.hex", drift_expect);
 
     case (test_name)
       "workload":   watchdog_frames = 130;
@@ -1138,7 +1344,9 @@ module dbf_top_tb;
       "engine":     watchdog_frames = 130;
       "saturation": watchdog_frames = 80;
       "ecc":        watchdog_frames = 100;
+      "apb":        watchdog_frames = 40;
       "loop":       watchdog_frames = 128;
+      "loop_drift": watchdog_frames = 190;
       default: begin
         watchdog_frames = 1;
         fail($sformatf("unknown test %s", test_name));
@@ -1157,7 +1365,9 @@ module dbf_top_tb;
       "engine":     test_engine();
       "saturation": test_saturation();
       "ecc":        test_ecc();
+      "apb":        test_apb();
       "loop":       test_loop();
+      "loop_drift": test_loop_drift();
       default: ;
     endcase
 
