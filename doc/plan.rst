@@ -17,21 +17,31 @@ steering-weight store and the APB4 port. The top module is ``dbf_top``.
 Levels
 ------
 
-=================  ===========  ====================  ============  ======
-level              module       instances             planned cells macros
-=================  ===========  ====================  ============  ======
-tile (hardened)    dbf_tile     u_tile0 to u_tile7    27,000        5
-top (spine, ends)  dbf_top      1                     18,000 own    1
-total                                                 234,000       41
-=================  ===========  ====================  ============  ======
+=================  ===========  ====================  ==============  ======
+level              module       instances             cells           macros
+=================  ===========  ====================  ==============  ======
+tile (hardened)    dbf_tile     u_tile0 to u_tile7    46,257 synth    5
+top (spine, ends)  dbf_top      1                     53,728 synth    1
+total                                                 about 424,000   41
+=================  ===========  ====================  ==============  ======
+
+The counts are those of the first synthesis at ``TAPS = 6`` (runs ``r01`` and
+``r02``). They replace the first estimate of 27,000 cells a tile and 18,000
+for the spine, which the design exceeds by 1.7 and 3.0 times. A generic
+Yosys count of the spine puts 30,528 of its 45,587 generic cells in the
+correction filter (two 27x24 multipliers, the 32-element result buffer and
+the gain store) and 8,372 in the update engine (four 16x16 multipliers).
+The tile's split by unit has not been measured. Placement with repair adds
+about 7% to the tile (49,562 cells in run ``r02``).
 
 Tile ``t`` serves elements ``4t`` to ``4t+3``. Tiles 0 to 3 form the west
 column, rows 0 (north) to 3 (south), placed flipped (MY). Tiles 4 to 7 form the
 east column, rows 0 to 3, placed as drawn (R0).
 
 The tile's size is set by the parameter ``TAPS``, the taps per polyphase
-branch. We accept 6 to 9 and set it from the first synthesis (see the run
-record of the first synthesis in ``runs/``).
+branch. We accept 6 to 9. The first synthesis gave 48,339 cells at 8 and
+46,257 at 6, far above the first estimate, so ``TAPS`` is set to 6, the legal
+value nearest that estimate.
 
 Number formats
 --------------

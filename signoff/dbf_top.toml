@@ -19,7 +19,7 @@ sdc = ["constraints/dbf_top_shift.sdc"]
 name = "dbf_tile"
 lef = "build/dbf_tile/abstract/dbf_tile.lef"
 gds = "build/dbf_tile/6_final.gds"
-lib = { slow = "build/dbf_tile/abstract/dbf_tile_slow.lib", fast = "build/dbf_tile/abstract/dbf_tile_fast.lib", typical = "build/dbf_tile/abstract/dbf_tile_typical.lib" }
+lib = { slow = "build/dbf_tile/abstract/dbf_tile_ss.lib", fast = "build/dbf_tile/abstract/dbf_tile_ff.lib", typical = "build/dbf_tile/abstract/dbf_tile_tt.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
