@@ -47,3 +47,19 @@ reason = "the spine's scan flops are swapped in and its chains stitched after pl
 scheme = "synchroniser"
 from = ["rst_n", "presetn"]
 reason = "outside reset pins, each synchronized into the domain it resets"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3

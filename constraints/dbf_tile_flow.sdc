@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] dbf_tile_func.sdc]
+
+# The flow leaves the scan controls free so that repair also sees the shift paths,
+# which the functional case analysis disables at the scan flops' SI pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# scan_en changes only between shift cycles of 10 ns, so its paths get ten clk periods here
+# instead of a buffer tree built for one.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]

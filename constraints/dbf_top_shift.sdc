@@ -1,0 +1,73 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Shift mode selects the scan input of every flop and forces the clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test logic on.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_side [at_mean_arrival pclk]
+
+# elements
+set element_inputs [get_ports {elem_valid elem_i elem_q}]
+set_input_delay {*}$outside -max 5000 $element_inputs
+set_input_delay {*}$outside -min 0 $element_inputs
+
+# beam output
+set_output_delay {*}$outside -max 5000 [get_ports beam_*]
+set_output_delay {*}$outside -min 0 [get_ports beam_*]
+
+# transmit bus
+set_input_delay {*}$outside -max 5000 [get_ports {tx_w_in tx_e_in}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_w_in tx_e_in}]
+set_output_delay {*}$outside -max 5000 [get_ports {tx_w_out tx_e_out}]
+set_output_delay {*}$outside -min 0 [get_ports {tx_w_out tx_e_out}]
+
+# reset and scan on clk
+set clk_controls [get_ports {rst_n scan_en test_mode}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 11} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 5000 [concat $clk_controls $clk_scan_in]
+set_input_delay {*}$outside -min 0 [concat $clk_controls $clk_scan_in]
+set_output_delay {*}$outside -max 5000 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+
+# APB, its reset and the pclk scan chain
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot scan_in[11]}]
+set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[11]}]
+set_input_delay {*}$apb_side -max 4000 $apb_inputs
+set_input_delay {*}$apb_side -min 0 $apb_inputs
+set_output_delay {*}$apb_side -max 4000 $apb_outputs
+set_output_delay {*}$apb_side -min 0 $apb_outputs
+
+# CLOCK CROSSINGS
+# The APB bridge holds address, data and reply stable behind a toggle handshake with two-flop
+# synchronizers, so each crossing is bounded to one clk period (less than the synchronizer's
+# two cycles) and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 943
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

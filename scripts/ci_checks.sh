@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs every CI step, even after a failure, and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(
+  model-test
+  function-tile
+  function-top
+  tile-global-place
+  early-tile
+  check-floorplan
+  check-floorplan-fault
+  top-synth
+  early-top
+)
+
+passed=0
+failed=0
+failed_steps=()
+for step in "${steps[@]}"; do
+  echo "=== $step"
+  start=$(date +%s)
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+    echo "=== $step passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$step")
+    echo "=== $step FAILED in $(( $(date +%s) - start )) s"
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
