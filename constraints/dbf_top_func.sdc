@@ -55,13 +55,19 @@ set_input_delay {*}$outside -min 0 [concat $clk_controls $clk_scan_in]
 set_output_delay {*}$outside -max 471.5 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 
-# APB, its reset and the pclk scan chain
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot scan_in[11]}]
+# APB and the pclk scan chain
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot scan_in[11]}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[11]}]
 set_input_delay {*}$apb_side -max 4000 $apb_inputs
 set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 4000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
+
+# APB RESET
+# presetn is asynchronous to both clocks and reaches only the two-flop synchronizers of the
+# pclk and clk halves of the bridge, so it gets a bound of one clk period and no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 943
+set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
 # The APB bridge holds address, data and reply stable behind a toggle handshake with two-flop
