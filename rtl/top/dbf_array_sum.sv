@@ -86,20 +86,57 @@ module dbf_array_sum (
   end
 
   // RUNNING SUM
-  logic signed [21:0] row2_sum_i;
-  logic signed [21:0] row2_sum_q;
-  logic signed [22:0] row1_sum_i;
-  logic signed [22:0] row1_sum_q;
-  logic signed [22:0] row0_sum_i;
-  logic signed [22:0] row0_sum_q;
+  // The chain carries the sum in carry-save form, so no carry ripples along the wires
+  // between rows. Row 3 brings in the rounding constant, and the north end resolves the sum.
+  // Arithmetic is modulo 2^23, which holds the sum of eight 20-bit values exactly.
+  localparam logic [22:0] RoundHalf = 23'd4;
+
+  logic [22:0] row2_sum_i;
+  logic [22:0] row2_sum_q;
+  logic [22:0] row2_carry_i;
+  logic [22:0] row2_carry_q;
+  logic [22:0] row1_sum_i;
+  logic [22:0] row1_sum_q;
+  logic [22:0] row1_carry_i;
+  logic [22:0] row1_carry_q;
+  logic [22:0] row0_sum_i;
+  logic [22:0] row0_sum_q;
+  logic [22:0] row0_carry_i;
+  logic [22:0] row0_carry_q;
+
+  logic [22:0] row3_operand_i;
+  logic [22:0] row3_operand_q;
+  logic [22:0] row2_operand_i;
+  logic [22:0] row2_operand_q;
+  logic [22:0] row1_operand_i;
+  logic [22:0] row1_operand_q;
+  logic [22:0] row0_operand_i;
+  logic [22:0] row0_operand_q;
+
+  assign row3_operand_i = 23'(pair_i[3]);
+  assign row3_operand_q = 23'(pair_q[3]);
+  assign row2_operand_i = 23'(pair_i[2]);
+  assign row2_operand_q = 23'(pair_q[2]);
+  assign row1_operand_i = 23'(row1_delay_i);
+  assign row1_operand_q = 23'(row1_delay_q);
+  assign row0_operand_i = 23'(row0_delay_i[1]);
+  assign row0_operand_q = 23'(row0_delay_q[1]);
 
   always_ff @(posedge clk) begin
-    row2_sum_i <= 22'(pair_i[3]) + 22'(pair_i[2]);
-    row2_sum_q <= 22'(pair_q[3]) + 22'(pair_q[2]);
-    row1_sum_i <= 23'(row2_sum_i) + 23'(row1_delay_i);
-    row1_sum_q <= 23'(row2_sum_q) + 23'(row1_delay_q);
-    row0_sum_i <= row1_sum_i + 23'(row0_delay_i[1]);
-    row0_sum_q <= row1_sum_q + 23'(row0_delay_q[1]);
+    row2_sum_i <= row3_operand_i ^ row2_operand_i ^ RoundHalf;
+    row2_sum_q <= row3_operand_q ^ row2_operand_q ^ RoundHalf;
+    row2_carry_i <= {((row3_operand_i[21:0] & row2_operand_i[21:0]) | ((row3_operand_i[21:0] ^ row2_operand_i[21:0]) & RoundHalf[21:0])), 1'b0};
+    row2_carry_q <= {((row3_operand_q[21:0] & row2_operand_q[21:0]) | ((row3_operand_q[21:0] ^ row2_operand_q[21:0]) & RoundHalf[21:0])), 1'b0};
+
+    row1_sum_i <= row2_sum_i ^ row2_carry_i ^ row1_operand_i;
+    row1_sum_q <= row2_sum_q ^ row2_carry_q ^ row1_operand_q;
+    row1_carry_i <= {((row2_sum_i[21:0] & row2_carry_i[21:0]) | ((row2_sum_i[21:0] ^ row2_carry_i[21:0]) & row1_operand_i[21:0])), 1'b0};
+    row1_carry_q <= {((row2_sum_q[21:0] & row2_carry_q[21:0]) | ((row2_sum_q[21:0] ^ row2_carry_q[21:0]) & row1_operand_q[21:0])), 1'b0};
+
+    row0_sum_i <= row1_sum_i ^ row1_carry_i ^ row0_operand_i;
+    row0_sum_q <= row1_sum_q ^ row1_carry_q ^ row0_operand_q;
+    row0_carry_i <= {((row1_sum_i[21:0] & row1_carry_i[21:0]) | ((row1_sum_i[21:0] ^ row1_carry_i[21:0]) & row0_operand_i[21:0])), 1'b0};
+    row0_carry_q <= {((row1_sum_q[21:0] & row1_carry_q[21:0]) | ((row1_sum_q[21:0] ^ row1_carry_q[21:0]) & row0_operand_q[21:0])), 1'b0};
   end
 
   // Valid and tag follow the chain from west row 3
@@ -123,11 +160,11 @@ module dbf_array_sum (
 
   // NORTH END
   // Eight 20-bit sums rounded by 3 bits always fit 20 bits, so no clamp is built.
-  logic signed [22:0] rounded_i;
-  logic signed [22:0] rounded_q;
+  logic [22:0] rounded_i;
+  logic [22:0] rounded_q;
 
-  assign rounded_i = row0_sum_i + 23'sd4;
-  assign rounded_q = row0_sum_q + 23'sd4;
+  assign rounded_i = row0_sum_i + row0_carry_i;
+  assign rounded_q = row0_sum_q + row0_carry_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
