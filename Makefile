@@ -8,6 +8,7 @@ STDCELL_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 include flow/flow.mk
 include flow/top.mk
+include scripts/checks.mk
 
 .PHONY: help model-test cases lint sim-tile sim-top function-tile function-top \
   early-tile early-top ci signoff

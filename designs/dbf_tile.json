@@ -46,7 +46,8 @@
       "+test=swaps",
       "+test=errors",
       "+test=reset",
-      "+test=corr"
+      "+test=corr",
+      "+test=fft"
     ]
   },
   "spec": "doc/plan.rst",

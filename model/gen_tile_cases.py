@@ -9,8 +9,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.dbf_model import (  # noqa: E402
-    CLEAR, FRAME, WINDOW, Transfer, TileStimulus, coef_frame_edge, pack_coef_words,
-    pack_weight_transfer, run_tile, tone_for_frame, unsigned, weight_frame_edge,
+    CLEAR, FRAME, WINDOW, Transfer, TileStimulus, cadd, cmul, cneg_j, coef_frame_edge, crnd, csat,
+    csub, fft16, pack_coef_words, pack_weight_transfer, run_tile, tone_for_frame, twiddle, unsigned,
+    weight_frame_edge,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -28,6 +29,11 @@ END = 15
 SWAP_WAIT = 264
 TRANSFER_SPACING = 4
 FIRST_RESET_EDGES = 16
+
+# TWIDDLE ROUNDING CORNERS
+PASS_COEF = 4096         # tap 0 only, so the branch output equals the sample
+UNIT_WEIGHT = 1024       # psum of beam 0 is then the exact sum of the channel outputs
+ROUNDING_MARGIN = 32     # a product counts as a corner within this many LSBs below its rounding step
 
 
 def default_taps():
@@ -305,6 +311,64 @@ class Run:
         return sizes, len(psums), len(errors), len(corr)
 
 
+# TWIDDLE ROUNDING CORNERS
+
+def twiddle_products(v):
+    # the stage-3 products of the plan's FFT, before their rounding
+    s1 = [[cadd(v[n], v[n + 8]) if k1 == 0 else csub(v[n], v[n + 8]) for n in range(8)] for k1 in range(2)]
+    products = {}
+    for k1 in range(2):
+        for k2 in range(2):
+            for n3 in range(4):
+                term = cneg_j(s1[k1][n3 + 4], k1)
+                s2 = cadd(s1[k1][n3], term) if k2 == 0 else csub(s1[k1][n3], term)
+                products[k1, k2, n3] = cmul(s2, twiddle(n3 * (k1 + 2 * k2)))
+    return products
+
+
+def channels_from_products(products):
+    s3 = {key: crnd(value, 14) for key, value in products.items()}
+    out = [None] * 16
+    for k1 in range(2):
+        for k2 in range(2):
+            s4 = {}
+            for k3a in range(2):
+                for n3b in range(2):
+                    a = s3[k1, k2, n3b]
+                    b = s3[k1, k2, n3b + 2]
+                    s4[k3a, n3b] = cadd(a, b) if k3a == 0 else csub(a, b)
+            for k3a in range(2):
+                for k3b in range(2):
+                    term = cneg_j(s4[k3a, 1], k3a)
+                    s5 = cadd(s4[k3a, 0], term) if k3b == 0 else csub(s4[k3a, 0], term)
+                    out[k1 + 2 * k2 + 4 * k3a + 8 * k3b] = csat(crnd(s5, 5), 16)
+    return out
+
+
+def rounding_corners(v, part):
+    # products just below a rounding step whose one-LSB error would reach a channel output
+    products = twiddle_products(v)
+    exact = channels_from_products(products)
+    if exact != fft16(v):
+        raise RuntimeError("twiddle products disagree with the model FFT")
+    corners = []
+    for key, value in products.items():
+        if key[2] == 0 or (value[part] + 8192) % 16384 < 16384 - ROUNDING_MARGIN:
+            continue
+        raised = dict(products)
+        raised[key] = tuple(x + (ROUNDING_MARGIN if p == part else 0) for p, x in enumerate(value))
+        if channels_from_products(raised) != exact:
+            corners.append(key)
+    return corners
+
+
+def corner_vector(rng, part):
+    while True:
+        v = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(16)]
+        if rounding_corners(v, part):
+            return v
+
+
 # RUNS
 
 def first_sets(run, base, coef_style="random", gap=None):
@@ -479,7 +543,35 @@ def corr(taps):
     return run
 
 
-RUNS = {"workload": workload, "swaps": swaps, "errors": errors, "reset": reset, "corr": corr}
+def fft(taps):
+    # Every frame of every element holds a twiddle product just below its rounding step, in the
+    # real part for elements 0 and 2 and the imaginary part for 1 and 3. The filter passes the
+    # samples through and beam 0 adds the channel outputs exactly, so an off-by-one product shows
+    # in the partial sums.
+    run = Run("fft", 606, taps)
+    run.set_config(0, 7, 0, True)
+    base = run.base()
+    frames = 24
+    run.end = base + 608 + FRAME * frames + 8
+    coefs = [[PASS_COEF] + [0] * (taps - 1) for _ in range(16)]
+    edge = run.coef_set(base + CLEAR, coefs)
+    weights = {address: [(UNIT_WEIGHT, 0)] + [run.sample() for _ in range(3)] for address in range(64)}
+    run.weight_set(edge + TRANSFER_SPACING, weights)
+
+    for f in range(frames + 3):
+        vectors = [corner_vector(run.rng, element % 2) for element in range(4)]
+        for b in range(16):
+            start = base + CLEAR + FRAME * f + WINDOW * b
+            offset = run.rng.randrange(WINDOW)
+            for element in range(4):
+                edge = start + offset
+                if edge <= run.end:
+                    run.elements.append((edge, element) + vectors[element][b])
+    run.tones_for_frames(base, 0, frames + 2, step=0x1357)
+    return run
+
+
+RUNS = {"workload": workload, "swaps": swaps, "errors": errors, "reset": reset, "corr": corr, "fft": fft}
 
 
 def main():

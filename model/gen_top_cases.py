@@ -12,7 +12,7 @@ sys.path.insert(0, ROOT)
 from model.dbf_model import (  # noqa: E402
     BRANCHES, CLEAR, FRAME, WINDOW, Transfer, TileStimulus, array_sum, cconj, cmul,
     corr_result, engine_weight, fft16, loop_update, pack_coef_words, polyphase_branch,
-    rnd, run_tile, signed, tone_for_frame, unsigned, weight_frame,
+    rnd, run_tile, signed, tone_for_frame, tone_phase, unsigned, weight_frame,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -291,10 +291,14 @@ class LoopCase:
 # The exact case repeats every group, since the reference turns by 90 degrees a frame and a group
 # is four frames. The drifting case steps through every table entry, so R moves a little from
 # group to group and the bench identifies the group from the R registers.
+# Its step of 16 - 1/16 table entries a frame visits all 256 entries in any 257 frames in a row,
+# and the rounds run long enough that the groups followed by the bench span that many frames.
 EXACT_LOOP = LoopCase(channel=5, frames_log2=2, step=0x4000, shift=1, target=(5000, 3000),
                       frames=FRAMES, rounds_min=12, rounds_max=24)
-DRIFT_LOOP = LoopCase(channel=11, frames_log2=1, step=0x0D3B, shift=0, target=(-4000, 2500),
-                      frames=192, rounds_min=40, rounds_max=48)
+DRIFT_LOOP = LoopCase(channel=11, frames_log2=1, step=0x0FF0, shift=0, target=(-4000, 2500),
+                      frames=336, rounds_min=132, rounds_max=140)
+TABLE_ENTRIES = 256
+FOLLOWED_ELEMENT = 0     # the bench tells the groups apart by this element's R alone
 
 
 def tone_windows(case, settings):
@@ -441,11 +445,15 @@ def drift_loop_lines(case, groups):
     first = min(groups)
     count = max(groups) + 1
     seen = set()
+    followed = set()
     for g in range(first, count):
         key = tuple(groups[g])
         if key in seen:
             raise RuntimeError("group %d repeats the R of an earlier group" % g)
         seen.add(key)
+        if groups[g][FOLLOWED_ELEMENT] in followed:
+            raise RuntimeError("group %d repeats the R of element %d in an earlier group" % (g, FOLLOWED_ELEMENT))
+        followed.add(groups[g][FOLLOWED_ELEMENT])
 
     # every start group must give the same sticky saturation and pass the convergence check
     flags = set()
@@ -467,6 +475,15 @@ def drift_loop_lines(case, groups):
             r = groups.get(g, [(0, 0)] * ARRAY_ELEMENTS)[element]
             lines.append("%016x" % ((int(g >= first) << 48) | (unsigned(r[0], 24) << 24) | unsigned(r[1], 24)))
     return lines
+
+
+def check_table_walk(case):
+    # every run of rounds_min groups in the stream must reach each tone table entry
+    span = case.rounds_min << case.frames_log2
+    for start in range(case.frames - span + 1):
+        entries = {tone_phase(case.step, f) >> 8 for f in range(start, start + span)}
+        if len(entries) != TABLE_ENTRIES:
+            raise RuntimeError("frames %d to %d reach only %d tone table entries" % (start, start + span - 1, len(entries)))
 
 
 def loop_program(case):
@@ -565,6 +582,7 @@ def main():
     for element in (0, 1, 9, 27, 28, 29, 30, 31):
         print("loop element %2d: R = %s, K after %d rounds = %s" % (element, results[element], EXACT_LOOP.rounds_max, gains[element]))
 
+    check_table_walk(DRIFT_LOOP)
     settings, _ = loop_elements(DRIFT_LOOP, coefs, False)
     drift = tone_windows(DRIFT_LOOP, settings)
     sizes["top_elements_drift.hex"] = write_hex("top_elements_drift.hex", element_lines(drift))

@@ -7,10 +7,14 @@ steps=(
   model-test
   function-tile
   function-top
+  check-fourstate
+  check-fourstate-fault
   tile-global-place
   early-tile
   check-floorplan
   check-floorplan-fault
+  check-scan-tile
+  check-scan-tile-fault
   top-synth
   early-top
 )

@@ -63,3 +63,13 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[coverage.exclude]]
+module = "dbf_array_sum"
+text = ["if (capture_valid[tile] != capture_valid[0]) begin", "if (capture_valid[0] && (capture_tag[tile] != capture_tag[0])) begin"]
+reason = "the eight tiles take one synchronized reset and leave it on the same edge, so no port stimulus can make their psum_valid or psum_tag disagree"
+
+[[coverage.exclude]]
+module = "dbf_tile_filter"
+text = ["end else if (branch_scaled[17]) begin"]
+reason = "with TAPS = 6 a branch sum stays within 6 * 8192 * 2048 / 4096 = 24576 in magnitude, so neither clamp of the 16-bit branch output can act"

@@ -5,14 +5,14 @@ module dbf_top_tb;
   // SIZES
   localparam int ELEMENTS = 32;
   localparam int FRAMES = 160;           // frames of beam expectations and of the traffic stream
-  localparam longint WINDOWS = 192 * 16;  // windows of the longest element stream
+  localparam longint WINDOWS = 336 * 16;  // windows of the longest element stream
   localparam int TAGS = 64;
   localparam int CONFIGS = 7;
   localparam int PROGRAMS = 7;
   localparam int PROGRAM_WORDS = 256;
   localparam int ROUNDS_LIMIT = 24;
   localparam int LOOP_LINES = 1 + ELEMENTS + (ROUNDS_LIMIT + 1) * ELEMENTS;
-  localparam int DRIFT_GROUPS = 96;
+  localparam int DRIFT_GROUPS = 168;
   localparam int DRIFT_LINES = 1 + DRIFT_GROUPS * ELEMENTS;
 
   // TIMING
@@ -28,7 +28,9 @@ module dbf_top_tb;
   localparam longint RESET_REACH = 3;     // edges from rst_n sampled low to cleared output valids
   localparam int INITIAL_RESET = 32;
   localparam real PCLK_OFFSET_NS = 3.217;
+  localparam real PCLK_PERIOD_NS = 10.0;
   localparam int APB_TIMEOUT = 600;       // pclk cycles, longer than the steering clear
+  localparam int TABLE_ENTRIES = 256;     // tone reference table
 
   // REGISTER MAP
   localparam logic [15:0] CTRL = 16'h000;
@@ -185,9 +187,9 @@ module dbf_top_tb;
     #(PCLK_OFFSET_NS);
     forever begin
       pclk = 1'b1;
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = 1'b0;
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0);
     end
   end
 
@@ -953,6 +955,14 @@ module dbf_top_tb;
   task automatic test_apb();
     logic [31:0] data;
 
+    // A coefficient command issued at once after reset must wait for the tiles to leave their
+    // clear, or they would drop the transfer. Its reply then needs two pclk edges to come back.
+    // Word 0 stays zero, as the reset value expects.
+    reg_write(COEF_COMMAND, 32'h0);
+    if (edge_count < release_edge + TILE_RESET_DELAY + CLEAR_EDGES + longint'(2.0 * PCLK_PERIOD_NS / period_ns))
+      fail($sformatf("COEF_COMMAND completed %0d edges after T0, too early to have waited for the tile clear",
+                     edge_count - release_edge));
+
     // reset values, during the steering clear
     reg_check(STATUS, CLEAR_BUSY);
     reg_check(CTRL, 32'h0);
@@ -1147,11 +1157,14 @@ module dbf_top_tb;
   endfunction
 
   // Polls the R registers of one strong element while the loop runs. Every value read must be
-  // the model's result for a group, each group once and in order, so most table entries of
-  // the tone reference are checked exactly.
-  localparam int FOLLOWED_ELEMENT = 1;
+  // the model's result for a group, each group once and in order, and the groups followed must
+  // take in every entry of the tone table.
+  localparam int FOLLOWED_ELEMENT = 0;
   int groups_followed = 0;
   int last_group_followed = -1;
+  logic [15:0] followed_step = '0;
+  int followed_frames_log2 = 0;
+  bit entry_checked [TABLE_ENTRIES];
 
   function automatic int drift_group_of(input int element, input logic [47:0] value);
     logic [63:0] line;
@@ -1181,6 +1194,22 @@ module dbf_top_tb;
     else if (group != last_group_followed) begin
       last_group_followed = group;
       groups_followed++;
+      for (int f = group << followed_frames_log2; f < (group + 1) << followed_frames_log2; f++)
+        entry_checked[16'(followed_step * 16'(f)) >> 8] = 1'b1;
+    end
+  endtask
+
+  // TONE_STEP and TONE_CONFIG as the program sets them
+  task automatic program_tone(input int program_id);
+    logic [47:0] entry;
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      entry = programs[program_id * PROGRAM_WORDS + i];
+      if (entry[47:32] == PROGRAM_END)
+        break;
+      if (entry[47:32] == TONE_STEP)
+        followed_step = entry[15:0];
+      if (entry[47:32] == TONE_CONFIG)
+        followed_frames_log2 = int'(entry[11:8]);
     end
   endtask
 
@@ -1268,9 +1297,15 @@ module dbf_top_tb;
     real target_i;
     real target_q;
 
+    program_tone(PROG_LOOP_DRIFT);
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      entry_checked[i] = 1'b0;
     run_loop(PROG_LOOP_DRIFT, int'(drift_expect[0][7:0]), 1'b1, rounds, target_i, target_q, shift);
     if (groups_followed < rounds - 2)
       fail($sformatf("only %0d of %0d correlator groups were followed", groups_followed, rounds));
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      if (!entry_checked[i])
+        fail($sformatf("tone table entry %0d is in no correlator group that was followed", i));
     for (int e = 0; e < ELEMENTS; e++) begin
       reg_read(R_BASE + 16'(8 * e), data);
       if (data[31:24] != 8'h0)
@@ -1346,7 +1381,7 @@ module dbf_top_tb;
       "ecc":        watchdog_frames = 100;
       "apb":        watchdog_frames = 40;
       "loop":       watchdog_frames = 128;
-      "loop_drift": watchdog_frames = 190;
+      "loop_drift": watchdog_frames = 340;
       default: begin
         watchdog_frames = 1;
         fail($sformatf("unknown test %s", test_name));
