@@ -43,7 +43,7 @@ Findings
      - serious
      - A free 16-cycle counter from the end of the RAM clear sets the phase.
        Each valid loads only its own element's register.
-     - tile ``test=elem_errors``
+     - tile ``test=errors``, top ``test=apb`` (ELEM_ERROR)
    * - R4
      - Corrected weights wrap: ``I = Q = 32767`` with ``K = (0.7071, 0.7071)``
        gives Q = 2,896 at 12 bits, which wraps to -1,200.

@@ -24,10 +24,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# ABC maps against a bare period with no clock-to-output, setup, uncertainty, derate or wire.
-# At 943 ps it built the array sum's 23-bit adds as ripple carry (600 ps of MAJ cells), so
-# it is given 700 ps to map arithmetic for speed.
-export ABC_CLOCK_PERIOD_IN_PS = 700
+export ABC_CLOCK_PERIOD_IN_PS = 943
 export ABC_AREA ?= 0
 # The tone table is a 256 x 24 ROM that synthesis maps to logic, over the stock 4096-bit guard.
 export SYNTH_MEMORY_MAX_BITS = 8192

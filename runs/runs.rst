@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is setup at SS
+with the level's ``func`` constraints, 5% derates and 30 ps uncertainty,
+ideal clocks before the clock tree. Hold is at the fast corner once a tree
+exists. Area is the level's design area with macros.
+
+=====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
+run    level  stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    area (um2)   commit     record
+=====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
+r01    tile   detailed placement  -138.2     -12,671     not run    not run   n/a    9,843        08544a9    r01_tile_first_placement.rst
+r01b   tile   detailed placement  +0.8       0           not run    not run   n/a    9,717        cd6ba6c    r01_tile_first_placement.rst
+r02    tile   detailed placement  -7.8       -31.3       not run    not run   n/a    9,343        aabdbc2    r02_tile_taps6_placement.rst
+r03    top    detailed placement  -101.5     -3,638      not run    not run   n/a    148,253      df3ee9e    r03_top_first_placement.rst
+=====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
+
+The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
+including a 3.1 ns miss on the ``presetn`` bound, a constraint fault that
+the next commit fixed. Runs
+``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
