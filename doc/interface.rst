@@ -9,43 +9,43 @@ goes to a register first.
 Top ports (dbf_top)
 -------------------
 
-=================  =====  ===  ======  =====================================================
-port               width  dir  clock   function
-=================  =====  ===  ======  =====================================================
-clk                1      in           beamformer clock, 1.06 GHz
-pclk               1      in           APB clock, 100 MHz, asynchronous to clk
-rst_n              1      in   clk     synchronous reset of the clk domain, active low
-presetn            1      in   pclk    synchronous reset of the APB slave and bridge, active low
-scan_en            1      in           scan shift enable
-test_mode          1      in           scan test mode
-scan_in            12     in           scan chain inputs
-scan_out           12     out          scan chain outputs
-elem_valid         32     in   clk     one strobe per element
-elem_i, elem_q     384    in   clk     element e in bits [12e+11:12e]
-beam_valid         1      out  clk     high every fourth cycle in steady state
-beam_i, beam_q     20     out  clk     array beam-channel sample
-beam_tag           6      out  clk     {channel[3:0], beam[1:0]}
-tx_w_in, tx_e_in   104    in   clk     transmit bus into the west and east columns
-tx_w_out, tx_e_out 104    out  clk     transmit bus out of the north end of each column
-apb_psel           1      in   pclk    APB4
-apb_penable        1      in   pclk    APB4
-apb_pwrite         1      in   pclk    APB4
-apb_paddr          16     in   pclk    APB4, byte address, bits [1:0] ignored
-apb_pwdata         32     in   pclk    APB4
-apb_pstrb          4      in   pclk    APB4, must be 4'b1111 on writes
-apb_pprot          3      in   pclk    APB4, ignored
-apb_prdata         32     out  pclk    APB4
-apb_pready         1      out  pclk    APB4
-apb_pslverr        1      out  pclk    APB4
-=================  =====  ===  ======  =====================================================
+====================  =====  ===  ======  =====================================================
+port                  width  dir  clock   function
+====================  =====  ===  ======  =====================================================
+clk                   1      in           beamformer clock, 1.06 GHz
+pclk                  1      in           APB clock, 100 MHz, asynchronous to clk
+rst_n                 1      in   clk     reset of the clk domain, active low, synchronized
+presetn               1      in   pclk    reset of the APB slave and bridge, active low, synchronized
+scan_en               1      in           scan shift enable
+test_mode             1      in           scan test mode
+scan_in               12     in           scan chain inputs
+scan_out              12     out          scan chain outputs
+elem_valid            32     in   clk     one strobe per element
+elem_i, elem_q        384    in   clk     element e in bits [12e+11:12e]
+beam_valid            1      out  clk     high every fourth cycle in steady state
+beam_i, beam_q        20     out  clk     array beam-channel sample
+beam_tag              6      out  clk     {channel[3:0], beam[1:0]}
+tx_w_in, tx_e_in      104    in   clk     transmit bus into the west and east columns
+tx_w_out, tx_e_out    104    out  clk     transmit bus out of the north end of each column
+apb_psel              1      in   pclk    APB4
+apb_penable           1      in   pclk    APB4
+apb_pwrite            1      in   pclk    APB4
+apb_paddr             16     in   pclk    APB4, byte address, bits [1:0] ignored
+apb_pwdata            32     in   pclk    APB4
+apb_pstrb             4      in   pclk    APB4, must be 4'b1111 on writes
+apb_pprot             3      in   pclk    APB4, ignored
+apb_prdata            32     out  pclk    APB4
+apb_pready            1      out  pclk    APB4
+apb_pslverr           1      out  pclk    APB4
+====================  =====  ===  ======  =====================================================
 
 Scan chains 0 to 3 run through the west column's tiles (south to north), 4 to
 7 through the east column's, 8 to 10 through the spine's ``clk`` registers and
 11 through its ``pclk`` registers.
 
 Transmit bus: ``tx[95:0]`` is data, ``tx[96]`` valid, ``tx[103:97]`` the tag.
-A word entering ``tx_w_in`` at edge ``t`` leaves ``tx_w_out`` after edge
-``t + 10``; the east column is the same.
+A word driven onto ``tx_w_in`` at edge ``t`` leaves ``tx_w_out`` after edge
+``t + 10``, and the east column is the same.
 
 Tile ports (dbf_tile)
 ---------------------

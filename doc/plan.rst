@@ -400,6 +400,95 @@ in the same cycle returns undefined data in our model, and the design never
 does it. The kit's memory libraries are typical-only, so every figure that
 depends on them is an estimate.
 
+Floorplan
+---------
+
+The tile is drawn with its spine edge on the west. Data flows east to west:
+elements enter at the east edge, the polyphase filter sits in the east half,
+the FFT in the middle, and the reorder buffer, the weighting and the
+partial-sum output in the west half. Every macro has all its pins on its
+west edge (M4), so every macro faces west, toward the logic that uses it and
+toward the spine in both orientations.
+
+Tile outline
+~~~~~~~~~~~~
+
+The core is sized from the first synthesis at ``TAPS = 6`` (run ``r02``):
+
+- standard cells 6,011 um2 and macros 2,586 um2, together 8,597 um2;
+- at 52% utilization a core of 16,533 um2;
+- at 1.6:1 and a 1.08 um margin, a die of 165.456 x 103.410 um and a core of
+  163.296 x 101.250 um.
+
+This replaces the first estimate of 134 x 84 um, which assumed 27,000 cells.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+- The history RAM (33.25 x 46.8 um) is flush with the north-east corner.
+- The coefficient RAM stands 16 um back from the east edge on the south edge,
+  so that the east edge below the history RAM is free for the 100 element
+  pins and their registers.
+- The transmit-bus band is 20 um wide on the tile's centre line. ``tx_in`` on
+  the south edge and ``tx_out`` on the north edge have the same x, so stacked
+  tiles line up in either orientation. No macro enters the band.
+- The two weight RAMs (33.6 um each, 67.2 um stacked) stand just west of the
+  band, flush with the north edge. The reorder RAM stands east of the band
+  beside the FFT, with a 10 um channel at its pins, because all three small
+  RAMs stacked would need 95.2 um against a core height of 101.25 um less
+  the clearance for rows and pins.
+- Every macro has a 2 um halo.
+
+Top
+~~~
+
+The die holds the west column, the spine and the east column (run ``r03``):
+
+=========  ==================  =========================================================
+quantity   value               reason
+=========  ==================  =========================================================
+tile       165.5 x 103.4 um    the tile outline above
+spine      45 um               steering RAM (20.33 um) and a logic column
+channel    6 um                between stacked tiles, limit 10 um
+strip      20 um               column-end bus registers and pins
+die        378.2 x 471.6 um    2 x 165.5 + 45 wide, 4 x 103.4 + 3 x 6 + 2 x 20 high
+=========  ==================  =========================================================
+
+The channels are kept free of cells and carry only the bus and the grid.
+The steering RAM stands upright in the northern half of the spine.
+
+Latencies
+~~~~~~~~~
+
+- From a tile's ``psum`` register to ``beam_*``: the row capture, the pair
+  sum, three chain stages (rows 2, 1 and 0, the last of them against row 0's
+  pair delayed by two) and the north-end register, 6 cycles against a limit
+  of 7.
+- Transmit bus: one column-end register at each end and two stages in each
+  of the four tiles, 10 cycles port to port in both columns against a limit
+  of 11.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 0.5% in the tile and
+2.5% at the top, since the drops of the two levels add. Each SRAM is counted
+at 3 mW. The tile grid uses M1 and M2 rails, M5 vertical and M6 horizontal
+straps and supply pins on M6. The top adds M7 straps landing on the tile
+pins, and M8 and M9 straps fed from a bump grid of at most 50 um pitch.
+SLVT cells may be at most 28% of each level's cells. The tile has 11.3%
+after placement (run ``r02``).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock enters at the spine's north end and runs to the spine's
+mid-height. From there equal branches feed the four row taps and the two
+column-end strips, so that every tap has the same latency. Each row tap
+drives both tiles' ``clk`` pins and the row's spine registers. Spine
+registers that exchange data with a tile are clocked to match the tile's
+own insertion delay.
+
 Clocks, resets and modes
 ------------------------
 
