@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 3_3_resize
 
-detailed_placement
+# The logic column beside the steering RAM is narrow, so a row's capture registers can lie
+# further than the default search window from a free site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 check_supplies
