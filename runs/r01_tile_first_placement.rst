@@ -41,9 +41,21 @@ repair buffers         8,190       3,788
 design area            9,843 um2   9,717 um2
 =====================  ==========  ========
 
-The count also settled ``TAPS``. The cell count falls with the taps, and
-even at 6 it stays far above 27,000, so ``TAPS = 6`` is the legal value
-nearest the plan. The plan's tile size is corrected from these counts.
+The count also settled ``TAPS``. Synthesis of the RTL before the
+pipelining fix at each legal value gave these logic cells (buffers aside):
+
+====  ===========  =====
+TAPS  logic cells  flops
+====  ===========  =====
+6     43,207       5,786
+7     44,442       5,904
+8     44,988       6,021
+9     46,842       6,164
+====  ===========  =====
+
+Each tap adds about 1,200 cells, so no legal value comes near the plan's
+27,000. ``TAPS = 6`` is the legal value nearest
+the plan. The plan's tile size is corrected from these counts.
 
 Not checked in this run: hold, clock tree, routing. The margin after the
 fix is thin (five multiplier paths within 7 ps), so routing is expected to
