@@ -13,6 +13,7 @@ r01    tile   detailed placement  -138.2     -12,671     not run    not run   n/
 r01b   tile   detailed placement  +0.8       0           not run    not run   n/a    9,717        cd6ba6c    r01_tile_first_placement.rst
 r02    tile   detailed placement  -7.8       -31.3       not run    not run   n/a    9,343        aabdbc2    r02_tile_taps6_placement.rst
 r03    top    detailed placement  -101.5     -3,638      not run    not run   n/a    148,253      df3ee9e    r03_top_first_placement.rst
+r05    top    detailed placement  -49.8      -303        not run    not run   n/a    148,399      261fd6a    r05_top_placement.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,

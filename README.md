@@ -15,7 +15,8 @@ the calibration loop, the SECDED steering-weight store and the APB4 port
 The placed tile (run `r02`): spine edge west, element inputs east, the
 history RAM in the north-east corner, the two weight RAMs west of the
 transmit-bus band on the centre line, and the reorder and coefficient RAMs
-east of it.
+east of it. The placed top (run `r05`) is in
+`doc/images/dbf_top_placed.png`.
 
 ## Status
 
@@ -31,7 +32,7 @@ CI run of commit `67d05ea` (13 steps passed, 0 failed, 48 minutes).
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | WNS -7.8 ps, TNS -31.3 ps | run r02 |
-| clk, top, after placement, SS | WNS >= -47 ps | -101.5 ps in r03, rerun in progress (r05) | runs r03, r05 |
+| clk, top, after placement, SS | WNS >= -47 ps | WNS -49.8 ps, TNS -303 ps (missed by 2.8 ps) | run r05 |
 | clk after routing, both levels | 943 ps met | not run | |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
@@ -43,7 +44,7 @@ CI run of commit `67d05ea` (13 steps passed, 0 failed, 48 minutes).
 | SLVT share, top | at most 28% | not measured | |
 | static IR drop | 0.5% tile, 2.5% top | not run | |
 | tile size | planned 27,000 cells | 46,257 synthesized | run r02 |
-| spine size | planned 18,000 cells | 53,728 synthesized | run r03 |
+| spine size | planned 18,000 cells | 54,468 synthesized | run r05 |
 | RTL coverage, both levels | 90% lines and branches | pass at both levels | `signoff --only coverage` |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff --only mutants` |
@@ -68,8 +69,8 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-- Top placement within 5% of the period (rerun with the carry-save array
-  sum in progress).
+- Top placement within 5% of the period: -49.8 ps against -47 ps, on the
+  correction filter's multipliers (run r05).
 - Clock trees, routing, GDS, hand-off views, the full sign-off run, flat
   timing in all eight placements and the rebudget.
 - Both levels exceed their planned cell counts (tile 1.7 times, spine 3.0
