@@ -33,8 +33,8 @@ register (XOR chains, then a MAJ and AO carry chain), all in SLVT already.
 The update engine's 16x16 multipliers follow at -17 ps on their final
 four-term sum, and the register file's read data at -9 ps.
 
-The next step is a faster multiplier: Yosys's Booth mapping for the top
-is being tried as run ``r07``, and a three-way operand split with a third
-pipeline stage is the RTL fallback.
+The next step is a faster multiplier. Yosys's Booth mapping, tried as run
+``r07``, made it worse. A three-way operand split with a third pipeline
+stage is the RTL fix that remains.
 
 Not run here: clock tree, hold, routing, IR drop.
