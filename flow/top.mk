@@ -21,7 +21,7 @@ TOP_OPENROAD = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUI
   TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_FLOORPLAN=$(TILE_FLOORPLAN) QT_QPA_PLATFORM=offscreen \
   $(TIMED) openroad -no_init -no_splash -exit
 
-.PHONY: tile-abstract top-synth top-floorplan top-place TOP_FORCE
+.PHONY: tile-abstract top-synth top-floorplan top-place top-cts top-route top-final TOP_FORCE
 
 TOP_FORCE:
 
@@ -92,3 +92,19 @@ $(eval $(call top_stage,3_5_place_timing,place_report,$(TOP_BUILD)/3_4_detail_pl
 top-floorplan: $(TOP_BUILD)/2_4_scan_swap.odb
 
 top-place: $(TOP_BUILD)/3_5_place_timing.txt
+
+# CLOCK TREE TO FINAL
+# These stages time both corners, which corners.tcl loads on top of setup.tcl.
+TOP_CORNERS = $(TOP_FLOW)/corners.tcl
+
+$(eval $(call top_stage,4_1_cts,cts,$(TOP_BUILD)/3_4_detail_place.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,5_1_global_route,global_route,$(TOP_BUILD)/4_1_cts.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,5_3_fill,fill,$(TOP_BUILD)/5_2_detail_route.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_3_fill.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+
+top-route: $(TOP_BUILD)/5_2_detail_route.odb
+
+top-final: $(TOP_BUILD)/6_final.odb
