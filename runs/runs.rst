@@ -14,6 +14,7 @@ r01b   tile   detailed placement  +0.8       0           not run    not run   n/
 r02    tile   detailed placement  -7.8       -31.3       not run    not run   n/a    9,343        aabdbc2    r02_tile_taps6_placement.rst
 r03    top    detailed placement  -101.5     -3,638      not run    not run   n/a    148,253      df3ee9e    r03_top_first_placement.rst
 r05    top    detailed placement  -49.8      -303        not run    not run   n/a    148,399      261fd6a    r05_top_placement.rst
+r06    top    global route (cut)  -1,173.2   not split   -0.9       not done  n/a    not taken    40866fd    r06_top_cts_route.rst
 r07    top    detailed placement  -59.5      -5,108      not run    not run   n/a    148,534      261fd6a    r07_top_booth.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
