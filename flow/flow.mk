@@ -18,7 +18,8 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
   /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -no_splash -exit
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place check-floorplan check-floorplan-fault FORCE
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place check-floorplan check-floorplan-fault FORCE \
+  tile-cts tile-route tile-final tile-gds tile-views
 
 FORCE:
 
@@ -74,6 +75,66 @@ tile-floorplan: $(TILE_BUILD)/2_4_scan_swap.odb
 tile-global-place: $(TILE_BUILD)/3_1_global_place.odb
 
 tile-place: $(TILE_BUILD)/3_5_place_timing.txt
+
+# CLOCK TREE TO FINAL
+# These stages time both corners, which corners.tcl loads on top of setup.tcl.
+TILE_CORNERS = $(TILE_FLOW)/corners.tcl
+
+$(eval $(call tile_stage,4_1_cts,cts,$(TILE_BUILD)/3_4_detail_place.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,5_1_global_route,global_route,$(TILE_BUILD)/4_1_cts.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,5_2_detail_route,detail_route,$(TILE_BUILD)/5_1_global_route.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,5_3_fill,fill,$(TILE_BUILD)/5_2_detail_route.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,6_final,final,$(TILE_BUILD)/5_3_fill.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+
+tile-cts: $(TILE_BUILD)/4_1_cts.odb
+
+tile-route: $(TILE_BUILD)/5_2_detail_route.odb
+
+tile-final: $(TILE_BUILD)/6_final.odb
+
+# GDS
+# The lyt names its LEFs relative to the DEF's folder, else the vias are lost with only a
+# warning. The memories have no layout and stay empty cells.
+TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(TILE_PLATFORM)/lef/$(macro).lef)
+TILE_CELL_GDS = $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/6_gds.key: $(TILE_BUILD)/6_final.odb FORCE
+	$(call tile_key,$(TILE_CELL_GDS))
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_gds.key
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'elapsed %e s, peak memory %M kB' \
+	  klayout -zz -rd design_name=dbf_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 40 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -n 1 $(TILE_BUILD)/logs/6_gds.log
+
+tile-gds: $(TILE_BUILD)/6_final.gds
+
+# VIEWS FOR THE TOP
+# The routed views go where the top reads them, under the same names as the placed ones
+# from tile-abstract in top.mk. The rule owns only its manifest, so the two rules never
+# name the same file.
+TILE_VIEW_DIR = $(TILE_BUILD)/abstract
+
+$(TILE_BUILD)/7_views.key: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/views.tcl $(TILE_FUNC_SDC) FORCE
+	$(call tile_key,$(TILE_FUNC_SDC))
+
+$(TILE_VIEW_DIR)/routed.sha256: $(TILE_BUILD)/7_views.key
+	for corner in lef ss tt ff; do \
+	  CORNER=$$corner TILE_SDC=$(TILE_FUNC_SDC) $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl \
+	    > $(TILE_BUILD)/logs/7_views_$$corner.log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(TILE_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+	cd $(TILE_VIEW_DIR) && sha256sum dbf_tile.lef dbf_tile_ss.lib dbf_tile_tt.lib dbf_tile_ff.lib > routed.sha256
+
+tile-views: $(TILE_VIEW_DIR)/routed.sha256
 
 # FLOORPLAN CHECK
 check-floorplan: $(TILE_BUILD)/3_4_detail_place.odb
