@@ -13,6 +13,7 @@ r01    tile   detailed placement  -138.2     -12,671     not run    not run   n/
 r01b   tile   detailed placement  +0.8       0           not run    not run   n/a    9,717        cd6ba6c    r01_tile_first_placement.rst
 r02    tile   detailed placement  -7.8       -31.3       not run    not run   n/a    9,343        aabdbc2    r02_tile_taps6_placement.rst
 r03    top    detailed placement  -101.5     -3,638      not run    not run   n/a    148,253      df3ee9e    r03_top_first_placement.rst
+r04    tile   routed, GDS         -9.5       -21.6       -17.1      0         0      9,763        d8e80a4    r04_tile_route.rst
 r05    top    detailed placement  -49.8      -303        not run    not run   n/a    148,399      261fd6a    r05_top_placement.rst
 r06    top    global route (cut)  -1,173.2   not split   -0.9       not done  n/a    not taken    40866fd    r06_top_cts_route.rst
 r07    top    detailed placement  -59.5      -5,108      not run    not run   n/a    148,534      261fd6a    r07_top_booth.rst
@@ -20,5 +21,5 @@ r07    top    detailed placement  -59.5      -5,108      not run    not run   n/
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
 including a 3.1 ns miss on the ``presetn`` bound, a constraint fault that
-the next commit fixed. Runs
-``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+the next commit fixed. The ``r04`` figures are sign-off's, on extracted parasitics, with hold at FF.
+Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

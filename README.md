@@ -21,9 +21,11 @@ east of it. The placed top (run `r05`) is in
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on the floorplan of the plan, with `TAPS = 6`. Clock trees,
-routing, GDS, hand-off views and a full `signoff run` have not been
-completed yet. The RTL is not frozen.
+full size on the floorplan of the plan, with `TAPS = 6`. The tile is also
+routed and streamed to GDS with its hand-off views (run r04), and misses
+setup by 9.5 ps and hold by 17.1 ps after extraction. The top has a clock
+tree with equal branches but is not routed. No full `signoff run` has been
+made at either level, and the RTL is not frozen.
 
 Figures come from the runs named in the last column (records in `runs/`),
 at the commits given there. The testbench and check figures are from the
@@ -33,7 +35,10 @@ CI run of commit `67d05ea` (13 steps passed, 0 failed, 48 minutes).
 |---|---|---|---|
 | clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | WNS -7.8 ps, TNS -31.3 ps | run r02 |
 | clk, top, after placement, SS | WNS >= -47 ps | WNS -49.8 ps, TNS -303 ps (missed by 2.8 ps) | run r05 |
-| clk after routing, both levels | 943 ps met | not run | |
+| clk after routing, tile, extracted | setup and hold met at every corner | setup -9.5 ps at SS, hold -17.1 ps at FF | run r04 |
+| routing, tile | no overflow, no DRC marker | 0 overflow, 0 detailed-routing violations, M6 top | run r04 |
+| clk after routing, top | 943 ps met | not routed | run r06 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | within 11 ps at SS, 7 ps at FF (on the r03 placement) | run r06 |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
 | transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, every run |
@@ -71,7 +76,9 @@ Open (also in `signoff/pending`):
 
 - Top placement within 5% of the period: -49.8 ps against -47 ps, on the
   correction filter's multipliers (run r05).
-- Clock trees, routing, GDS, hand-off views, the full sign-off run, flat
+- The tile's last 9.5 ps of setup, 17.1 ps of hold and 48 slew misses,
+  for an ECO stage on the routed database.
+- Routing and GDS of the top, the full sign-off run at both levels, flat
   timing in all eight placements and the rebudget.
 - Both levels exceed their planned cell counts (tile 1.7 times, spine 3.0
   times). The locked limits state both planned counts at twice the
