@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 STDCELL_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
