@@ -29,7 +29,7 @@ made at either level, and the RTL is not frozen.
 
 Figures come from the runs named in the last column (records in `runs/`),
 at the commits given there. The testbench and check figures are from the
-CI run of commit `67d05ea` (13 steps passed, 0 failed, 48 minutes).
+CI run of commit `56a3cba` (13 steps passed, 0 failed, 38 minutes).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -83,7 +83,7 @@ Open (also in `signoff/pending`):
 - Both levels exceed their planned cell counts (tile 1.7 times, spine 3.0
   times). The locked limits state both planned counts at twice the
   specification's figures.
-- CI takes about 48 minutes against an aim of 20, most of it the tile's
+- CI takes about 38 minutes against an aim of 20, most of it the tile's
   global placement and the top's mutants.
 - RTL freeze.
 
