@@ -63,15 +63,16 @@ module dbf_tile_scan_tb;
   always #(PERIOD_NS / 2) clk = !clk;
 
   // CHAIN DESCRIPTION
-  // Lengths and inversions come from the netlist trace in check_scan_shift.sh.
+  // Lengths and inversions come from the netlist trace in scan_chains.py.
   int length [CHAINS];
   bit invert [CHAINS];
-  int margin = 200;
+  int margin;
   int longest = 0;
 
   initial begin
     int value;
 
+    margin = 200;
     void'($value$plusargs("margin=%d", margin));
     for (int k = 0; k < CHAINS; k++) begin
       length[k] = 0;
@@ -83,24 +84,27 @@ module dbf_tile_scan_tb;
       end
       if (length[k] > longest) longest = length[k];
     end
+    fill_pattern();
   end
 
   // PATTERN
   // The flops start unknown, so the first margin bits of each pattern are checked. Each of
-  // them has passed through every flop of its chain by the time it comes out.
-  // The level changes at one bit in eight on average. Uniform random data keeps the whole
-  // datapath behind the flops switching and made the run several times longer, while a
-  // missing, extra or stuck stage still shows at the next change of level.
+  // them has passed through every flop of its chain by the time it comes out. The level
+  // changes at one bit in eight on average and stays put after the checked bits. Activity in
+  // the datapath behind the flops then follows only the checked bits, which keeps the run
+  // short, while a missing, extra or stuck stage still shows at the next change of level.
   bit pattern [CHAINS][MAX_BITS];
   int checked [CHAINS];
   int mismatches [CHAINS];
 
-  initial begin
+  task automatic fill_pattern();
     for (int k = 0; k < CHAINS; k++) begin
       pattern[k][0] = 1'($urandom);
-      for (int t = 1; t < MAX_BITS; t++) pattern[k][t] = pattern[k][t - 1] ^ ($urandom % 8 == 0);
+      for (int t = 1; t < MAX_BITS; t++) begin
+        pattern[k][t] = pattern[k][t - 1] ^ (t < margin && $urandom % 8 == 0);
+      end
     end
-  end
+  endtask
 
   // SHIFT AND COMPARE
   // scan_in changes and scan_out is sampled at the falling edge, so the bit driven
@@ -142,24 +146,5 @@ module dbf_tile_scan_tb;
     $display("SCAN %s dbf_tile", failed ? "FAIL" : "PASS");
     $finish;
   end
-
-endmodule
-
-// Scan flop with a clock-to-QN delay. Chains pass between flops on clk and flops behind
-// clock gates, whose edge comes a few delta cycles later. Without the delay a gated flop
-// would take the value that its predecessor loaded at the same edge.
-module dbf_scan_flop (
-  output wire QN,
-  input  wire D,
-  input  wire SE,
-  input  wire SI,
-  input  wire CLK
-);
-
-  wire flop_qn;
-
-  SDFHx1_ASAP7_75t_R u_flop (.QN(flop_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-
-  assign #0.010 QN = flop_qn;
 
 endmodule
