@@ -55,11 +55,11 @@ sim-top: build/sim/top/Vdbf_top_tb
 
 # SIGN-OFF, FUNCTION GROUP
 function-tile:
-	signoff run signoff/dbf_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/dbf_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function_tile
 
 function-top:
-	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/dbf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function_top
 
 # SIGN-OFF, EARLY
@@ -72,3 +72,8 @@ early-top: $(TOP_BUILD)/1_synth.v
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci_checks.sh
+
+# SIGN-OFF, EVERY LEVEL
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh

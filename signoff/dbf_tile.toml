@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes test_mode with its scan ports so that both columns share one test interface; it has no reset synchronizer or clock mux to bypass, and its clock gates are forced open by scan_en"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
