@@ -368,6 +368,10 @@ def loop_elements(case, coefs, exact):
     for element in range(24):
         magnitude = STRONG if (element // 8 + element + int(exact)) % 2 == 0 else WEAK
         settings.append(setting(magnitude, phases[element % 8]))
+    if exact:
+        # Element 23 repeats element 7 otherwise. Driven past full scale, its tone clips and R.i
+        # has its leading one at bit 16, above every other element.
+        settings[23] = setting(2 ** 16.3, 0)
     settings.append(setting(2 ** 13.5, 30))
     settings.append(setting(2 ** 14.2, 200))
     settings.append(setting(2 ** 15.7, 300))

@@ -237,21 +237,22 @@ module dbf_correction (
 
   // MULTIPLIER OPERANDS
   // Edges 1 and 2 form K * R, edges 7 and 8 form E * conj(R), real part first.
+  // The subtracted product has its A operand negated here. Both products are then
+  // always added, and their carry-save pairs go straight into one adder.
+  // Neither negation overflows, because |K| <= 2^15 and |E| < 2^26.
   logic signed [26:0] multiply_a_i;
   logic signed [26:0] multiply_a_q;
   logic signed [23:0] multiply_b_i;
   logic signed [23:0] multiply_b_q;
-  logic [2:0]         multiply_second;  // E * conj(R), one bit per multiplier stage
-  logic [2:0]         multiply_imaginary;
   logic signed [26:0] error_i;
   logic signed [26:0] error_q;
 
   always_ff @(posedge clk) begin
     if (track[0] || track[1]) begin
       multiply_a_i <= 27'(hold_k_i[1]);
-      multiply_a_q <= 27'(hold_k_q[1]);
+      multiply_a_q <= track[0] ? -27'(hold_k_q[1]) : 27'(hold_k_q[1]);
     end else begin
-      multiply_a_i <= error_i;
+      multiply_a_i <= track[7] ? -error_i : error_i;
       multiply_a_q <= error_q;
     end
     if (track[0] || track[6]) begin
@@ -263,38 +264,32 @@ module dbf_correction (
     end
   end
 
-  always_ff @(posedge clk) begin
-    multiply_second <= {multiply_second[1:0], track[6] || track[7]};
-    multiply_imaginary <= {multiply_imaginary[1:0], track[1] || track[7]};
-  end
+  logic [51:0] first_sum;
+  logic [51:0] first_carry;
+  logic [51:0] second_sum;
+  logic [51:0] second_carry;
 
-  logic signed [50:0] product_first;
-  logic signed [50:0] product_second;
-
-  dbf_pipe_mult #(.A_WIDTH(27), .B_WIDTH(24)) u_mult_first (
-    .clk     (clk),
-    .a       (multiply_a_i),
-    .b       (multiply_b_i),
-    .product (product_first)
+  dbf_pipe_mult #(.A_WIDTH(27), .B_WIDTH(24), .PARTS(3)) u_mult_first (
+    .clk           (clk),
+    .a             (multiply_a_i),
+    .b             (multiply_b_i),
+    .product_sum   (first_sum),
+    .product_carry (first_carry)
   );
 
-  dbf_pipe_mult #(.A_WIDTH(27), .B_WIDTH(24)) u_mult_second (
-    .clk     (clk),
-    .a       (multiply_a_q),
-    .b       (multiply_b_q),
-    .product (product_second)
+  dbf_pipe_mult #(.A_WIDTH(27), .B_WIDTH(24), .PARTS(3)) u_mult_second (
+    .clk           (clk),
+    .a             (multiply_a_q),
+    .b             (multiply_b_q),
+    .product_sum   (second_sum),
+    .product_carry (second_carry)
   );
 
-  // The first multiplier always takes the I part of K or E
+  // PRODUCT SUM
   logic signed [51:0] combined;
 
   always_ff @(posedge clk) begin
-    case ({multiply_second[2], multiply_imaginary[2]})
-      2'b00: combined <= 52'(product_first) - 52'(product_second);
-      2'b01: combined <= 52'(product_first) + 52'(product_second);
-      2'b10: combined <= 52'(product_first) + 52'(product_second);
-      2'b11: combined <= 52'(product_second) - 52'(product_first);
-    endcase
+    combined <= first_sum + first_carry + second_sum + second_carry;
   end
 
   // ERROR AGAINST TARGET

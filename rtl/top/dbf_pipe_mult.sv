@@ -1,57 +1,83 @@
-// Signed multiplier with registered partial products.
+// Signed multiplier with registered partial products and a carry-save product.
 module dbf_pipe_mult #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter int PARTS = 2  // operand pieces per side
 ) (
-  input  logic                              clk,
-  input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
-  output logic signed [A_WIDTH+B_WIDTH-1:0] product
+  input  logic                      clk,
+  input  logic signed [A_WIDTH-1:0] a,
+  input  logic signed [B_WIDTH-1:0] b,
+  output logic [A_WIDTH+B_WIDTH:0]  product_sum,
+  output logic [A_WIDTH+B_WIDTH:0]  product_carry
 );
 
-  localparam int A_LOW = A_WIDTH / 2;
-  localparam int B_LOW = B_WIDTH / 2;
-  localparam int A_HIGH = A_WIDTH - A_LOW;
-  localparam int B_HIGH = B_WIDTH - B_LOW;
-  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int A_PIECE = (A_WIDTH + PARTS - 1) / PARTS;
+  localparam int B_PIECE = (B_WIDTH + PARTS - 1) / PARTS;
+  localparam int PAIR_WIDTH = A_WIDTH + B_WIDTH + 1;
+  localparam int TERMS = PARTS * PARTS;
 
-  // OPERAND HALVES
-  logic signed [A_HIGH-1:0] a_high;
-  logic signed [A_LOW:0]    a_low;  // zero-extended
-  logic signed [B_HIGH-1:0] b_high;
-  logic signed [B_LOW:0]    b_low;  // zero-extended
-
-  assign a_high = a[A_WIDTH-1:A_LOW];
-  assign a_low = {1'b0, a[A_LOW-1:0]};
-  assign b_high = b[B_WIDTH-1:B_LOW];
-  assign b_low = {1'b0, b[B_LOW-1:0]};
+  logic signed [PAIR_WIDTH-1:0] term [TERMS];
 
   // PARTIAL PRODUCTS
-  logic signed [A_HIGH+B_HIGH-1:0] partial_hh;
-  logic signed [A_HIGH+B_LOW:0]    partial_hl;
-  logic signed [A_LOW+B_HIGH:0]    partial_lh;
-  logic signed [A_LOW+B_LOW+1:0]   partial_ll;
+  // Only the top piece of each operand is signed, the others are zero-extended.
+  for (genvar row = 0; row < PARTS; row++) begin : g_row
+    localparam int A_LSB = row * A_PIECE;
+    localparam bit A_TOP = (row == PARTS - 1);
+    localparam int A_BITS = A_TOP ? A_WIDTH - A_LSB : A_PIECE;
+    localparam int A_SIZE = A_TOP ? A_BITS : A_BITS + 1;
 
-  always_ff @(posedge clk) begin
-    partial_hh <= a_high * b_high;
-    partial_hl <= a_high * b_low;
-    partial_lh <= a_low * b_high;
-    partial_ll <= a_low * b_low;
+    logic signed [A_SIZE-1:0] a_piece;
+
+    if (A_TOP) begin : g_signed
+      assign a_piece = a[A_WIDTH-1:A_LSB];
+    end else begin : g_unsigned
+      assign a_piece = {1'b0, a[A_LSB +: A_BITS]};
+    end
+
+    for (genvar column = 0; column < PARTS; column++) begin : g_column
+      localparam int B_LSB = column * B_PIECE;
+      localparam bit B_TOP = (column == PARTS - 1);
+      localparam int B_BITS = B_TOP ? B_WIDTH - B_LSB : B_PIECE;
+      localparam int B_SIZE = B_TOP ? B_BITS : B_BITS + 1;
+
+      logic signed [B_SIZE-1:0]        b_piece;
+      logic signed [A_SIZE+B_SIZE-1:0] partial;
+
+      if (B_TOP) begin : g_signed
+        assign b_piece = b[B_WIDTH-1:B_LSB];
+      end else begin : g_unsigned
+        assign b_piece = {1'b0, b[B_LSB +: B_BITS]};
+      end
+
+      always_ff @(posedge clk) begin
+        partial <= a_piece * b_piece;
+      end
+
+      assign term[row * PARTS + column] = PAIR_WIDTH'(partial) <<< (A_LSB + B_LSB);
+    end
   end
 
-  // FINAL SUM
-  logic signed [PRODUCT_WIDTH-1:0] term_hh;
-  logic signed [PRODUCT_WIDTH-1:0] term_hl;
-  logic signed [PRODUCT_WIDTH-1:0] term_lh;
-  logic signed [PRODUCT_WIDTH-1:0] term_ll;
+  // CARRY-SAVE REDUCTION
+  // The pair is exact modulo 2^PAIR_WIDTH, one bit wider than the product, so that
+  // two pairs can be added without losing the sign.
+  logic [PAIR_WIDTH-1:0] reduced_sum;
+  logic [PAIR_WIDTH-1:0] reduced_carry;
 
-  assign term_hh = PRODUCT_WIDTH'(partial_hh) <<< (A_LOW + B_LOW);
-  assign term_hl = PRODUCT_WIDTH'(partial_hl) <<< A_LOW;
-  assign term_lh = PRODUCT_WIDTH'(partial_lh) <<< B_LOW;
-  assign term_ll = PRODUCT_WIDTH'(partial_ll);
+  always_comb begin
+    reduced_sum = term[0];
+    reduced_carry = term[1];
+    for (int index = 2; index < TERMS; index++) begin
+      {reduced_sum, reduced_carry} = {
+        reduced_sum ^ reduced_carry ^ term[index],
+        ((reduced_sum & reduced_carry) | (reduced_sum & term[index])
+          | (reduced_carry & term[index])) << 1
+      };
+    end
+  end
 
   always_ff @(posedge clk) begin
-    product <= term_hh + term_hl + term_lh + term_ll;
+    product_sum <= reduced_sum;
+    product_carry <= reduced_carry;
   end
 
 endmodule

@@ -142,37 +142,46 @@ module dbf_update_engine (
   end
 
   // WEIGHT PRODUCT
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  // The products stay in carry-save form, so each sum below is a single adder.
+  logic [32:0] ii_sum;
+  logic [32:0] ii_carry;
+  logic [32:0] qq_sum;
+  logic [32:0] qq_carry;
+  logic [32:0] iq_sum;
+  logic [32:0] iq_carry;
+  logic [32:0] qi_sum;
+  logic [32:0] qi_carry;
 
   dbf_pipe_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_mult_ii (
-    .clk     (clk),
-    .a       (read_data[31:16]),
-    .b       (gain[31:16]),
-    .product (product_ii)
+    .clk           (clk),
+    .a             (read_data[31:16]),
+    .b             (gain[31:16]),
+    .product_sum   (ii_sum),
+    .product_carry (ii_carry)
   );
 
   dbf_pipe_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_mult_qq (
-    .clk     (clk),
-    .a       (read_data[15:0]),
-    .b       (gain[15:0]),
-    .product (product_qq)
+    .clk           (clk),
+    .a             (read_data[15:0]),
+    .b             (gain[15:0]),
+    .product_sum   (qq_sum),
+    .product_carry (qq_carry)
   );
 
   dbf_pipe_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_mult_iq (
-    .clk     (clk),
-    .a       (read_data[31:16]),
-    .b       (gain[15:0]),
-    .product (product_iq)
+    .clk           (clk),
+    .a             (read_data[31:16]),
+    .b             (gain[15:0]),
+    .product_sum   (iq_sum),
+    .product_carry (iq_carry)
   );
 
   dbf_pipe_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_mult_qi (
-    .clk     (clk),
-    .a       (read_data[15:0]),
-    .b       (gain[31:16]),
-    .product (product_qi)
+    .clk           (clk),
+    .a             (read_data[15:0]),
+    .b             (gain[31:16]),
+    .product_sum   (qi_sum),
+    .product_carry (qi_carry)
   );
 
   logic [2:0] uncorrectable_delay;
@@ -181,13 +190,19 @@ module dbf_update_engine (
     uncorrectable_delay <= {uncorrectable_delay[1:0], read_uncorrectable};
   end
 
-  // Rounding constant of the 18-bit step is added here
+  // The rounding constant of the 18-bit step is added here. The QQ pair is subtracted
+  // as its inverted halves plus 2, which the constant takes.
+  logic [32:0]        total_i;
+  logic [32:0]        total_q;
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
 
+  assign total_i = ii_sum + ii_carry + ~qq_sum + ~qq_carry + 33'd131074;
+  assign total_q = iq_sum + iq_carry + qi_sum + qi_carry + 33'd131072;
+
   always_ff @(posedge clk) begin
-    sum_i <= 34'(product_ii) - 34'(product_qq) + 34'sd131072;
-    sum_q <= 34'(product_iq) + 34'(product_qi) + 34'sd131072;
+    sum_i <= 34'($signed(total_i));
+    sum_q <= 34'($signed(total_q));
   end
 
   // SATURATION TO 12 BITS
