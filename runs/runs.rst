@@ -17,6 +17,7 @@ r04    tile   routed, GDS         -9.5       -21.6       -17.1      0         0 
 r05    top    detailed placement  -49.8      -303        not run    not run   n/a    148,399      261fd6a    r05_top_placement.rst
 r06    top    global route (cut)  -1,173.2   not split   -0.9       not done  n/a    not taken    40866fd    r06_top_cts_route.rst
 r07    top    detailed placement  -59.5      -5,108      not run    not run   n/a    148,534      261fd6a    r07_top_booth.rst
+r09    top    detailed placement  -45.8      -168        not run    not run   n/a    147,969      87edd31    r09_top_multiplier.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
