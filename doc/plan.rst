@@ -474,7 +474,10 @@ Power
 The static IR-drop limit of 3% per rail is shared as 0.5% in the tile and
 2.5% at the top, since the drops of the two levels add. Each SRAM is counted
 at 3 mW. The tile grid uses M1 and M2 rails, M5 vertical and M6 horizontal
-straps and supply pins on M6. The top adds M7 straps landing on the tile
+straps and supply pins on M6. Over each memory, extra M5 straps at a 1.08 um
+pitch cross its M4 supply bars. The register files are only 8.36 um wide, so
+the core's 5.4 um strap pitch reached their bars through one or two straps,
+and the routed tile of run ``r04`` dropped 9.7 mV (1.39%) at them. The top adds M7 straps landing on the tile
 pins, and M8 and M9 straps fed from a bump grid of at most 50 um pitch.
 SLVT cells may be at most 28% of each level's cells. The tile has 11.3%
 after placement (run ``r02``).

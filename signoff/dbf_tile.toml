@@ -2,10 +2,13 @@ include = "signoff/dbf_tile.limits.toml"
 design = "designs/dbf_tile.json"
 patience = 3
 
+[vars]
+build = "build/dbf_tile"
+
 [files]
-synth = "build/dbf_tile/1_synth.v"
-odb = "build/dbf_tile/6_final.odb"
-gds = "build/dbf_tile/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -49,7 +49,9 @@ foreach net [dict keys $leaves] {
 }
 
 # Each memory gets a buffer of its own beside its pins, driven by the parent of the nearest
-# leaf. Its clock pins are 25 fF each, and on the leaf itself they made it 110 ps late.
+# leaf. Its clock pins are 25 fF each, and on the leaf itself they made it 110 ps late. A
+# leaf-sized buffer still left the coefficient RAM 43 ps behind its launching flop at FF after
+# routing, so the memory buffers are BUFx16f.
 dict for {memory iterms} $memory_pins {
   set box [[lindex $iterms 0] getBBox]
   set pin_x [$box xMin]
@@ -67,7 +69,7 @@ dict for {memory iterms} $memory_pins {
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   set name "clkbuf_[string map {. _} [$memory getName]]"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
   set memory_net [odb::dbNet_create $block ${name}_net]
   $memory_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -91,8 +93,12 @@ report_clock_skew -hold
 report_corners "after the tree"
 
 # REPAIR
-repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup,swap"
-repair_timing -hold -hold_margin 6
+# The routed tile of r04 read 11 ps worse for setup and 20 ps worse for hold than these
+# placement estimates, and a 100-load net broke the slew limit by 42 ps, so the margins
+# cover that shift.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -sequence "vt_swap,sizeup,swap"
+repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose
