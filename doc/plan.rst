@@ -442,7 +442,7 @@ Macros and bands
 Top
 ~~~
 
-The die holds the west column, the spine and the east column (run ``r03``):
+The die holds the west column, the spine and the east column (run ``r10``):
 
 =========  ==================  =========================================================
 quantity   value               reason
@@ -451,7 +451,10 @@ tile       165.5 x 103.4 um    the tile outline above
 spine      45 um               steering RAM (20.33 um) and a logic column
 channel    6 um                between stacked tiles, limit 10 um
 strip      20 um               column-end bus registers and pins
-die        378.2 x 471.6 um    2 x 165.5 + 45 wide, 4 x 103.4 + 3 x 6 + 2 x 20 high
+port       3.8 um              70 sites between each outer die edge and its tiles
+column                         for the element port buffers beside their pins
+die        385.8 x 471.6 um    2 x 165.5 + 45 + 2 x 3.8 wide, 4 x 103.4 + 3 x 6 +
+                               2 x 20 high
 =========  ==================  =========================================================
 
 The channels are kept free of cells and carry only the bus and the grid.

@@ -12,45 +12,13 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
-# TRIAL TILE MODEL
-# The trial model gives its clk pin the placed tile's whole clock net (1.6 to 1.9 pF), which
-# no kit buffer drives in useful time. While the pin is that heavy, each scene takes a copy
-# of the model with 10 fF on clk instead, a root buffer and its wire, as a routed tile has.
-set tile_models {}
-foreach corner {ss ff} {
-  set model $abstract/dbf_tile_$corner.lib
-  set file [open $model]
-  set text [read $file]
-  close $file
-  regexp {pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+);} $text -> clock_load
-  if {$clock_load <= 10.0} {
-    if {$corner eq "ff"} {
-      read_liberty $model
-    }
-    dict set tile_models $corner dbf_tile_$corner
-    continue
-  }
-  regsub {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+;} $text {\110.0;} text
-  regsub {library \(dbf_tile_[a-z]+\)} $text "library (dbf_tile_${corner}_light_clock)" text
-  file mkdir $build/trial_tile
-  set copy $build/trial_tile/dbf_tile_${corner}_light_clock.lib
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  read_liberty $copy
-  dict set tile_models $corner dbf_tile_${corner}_light_clock
-  puts "tile model at $corner: clk pin $clock_load fF, timed with 10 fF"
-}
+read_liberty $abstract/dbf_tile_ff.lib
 
 set scene_libraries {ss {} ff {}}
 foreach library [get_libs *] {
   set name [get_name $library]
-  if {[string match dbf_tile_* $name]} {
-    foreach corner {ss ff} {
-      if {$name eq [dict get $tile_models $corner]} {
-        dict lappend scene_libraries $corner $name
-      }
-    }
+  if {[regexp {^dbf_tile_(ss|ff)$} $name -> corner]} {
+    dict lappend scene_libraries $corner $name
   } elseif {[string match *_FF_* $name]} {
     dict lappend scene_libraries ff $name
   } elseif {[string match *_SS_* $name]} {
@@ -62,6 +30,29 @@ foreach library [get_libs *] {
 }
 define_scene ss -liberty [dict get $scene_libraries ss]
 define_scene ff -liberty [dict get $scene_libraries ff]
+
+# TILE INSERTION
+# The routed tile's clock tree, from its pin to its registers, midway between the earliest
+# and the latest rising arrival that its model gives, in ps by scene.
+proc tile_insertion {} {
+  global abstract
+  set found {}
+  foreach scene {ss ff} {
+    set file [open $abstract/dbf_tile_$scene.lib]
+    set text [read $file]
+    close $file
+    set times {}
+    foreach side {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+      if {![regexp $pattern $text -> time]} {
+        error "no ${side}_clock_tree_path on clk in dbf_tile_$scene.lib"
+      }
+      lappend times $time
+    }
+    dict set found $scene [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  }
+  return $found
+}
 
 # Slack at both corners under a title, for the run record.
 proc report_corners {title} {
@@ -170,9 +161,18 @@ proc report_clock_arrivals {title} {
     }
     puts $line
   }
+  # A tile's registers lie its insertion delay behind its pin.
+  set insertion [tile_insertion]
+  puts [format "%-24s %9s %9s  %9s %9s" pin "ss pin" "ss regs" "ff pin" "ff regs"]
   foreach pin [concat [lmap tile {0 1 2 3 4 5 6 7} {string cat u_tile$tile/clk}] u_steer_ram.u_ram/clk] {
     set arrival [pin_arrival $pin]
-    puts [format "%-24s ss %7.1f  ff %7.1f" $pin [dict get $arrival ss] [dict get $arrival ff]]
+    set line [format "%-24s" $pin]
+    foreach scene {ss ff} {
+      set time [dict get $arrival $scene]
+      set registers [expr {[string match u_tile* $pin] ? [format %9.1f [expr {$time + [dict get $insertion $scene]}]] : [format %9s -]}]
+      append line [format " %9.1f %s " $time $registers]
+    }
+    puts $line
   }
 }
 

@@ -222,7 +222,7 @@ foreach end {north south} {
     set region_box [lindex [$region getBoundaries] 0]
     set strip_x [microns [expr {([$region_box xMin] + [$region_box xMax]) / 2}]]
     set strip_net [add_buffer clkroot_$strip $repeater $strip_x $y $tap_net]
-    $region addInst [$block findInst clkroot_$strip]
+    join_fence $region [$block findInst clkroot_$strip]
     connect_sinks $strip_net [dict get $groups $strip]
     lappend cts_nets [$strip_net getName]
   }
@@ -233,6 +233,7 @@ foreach end {north south} {
   }
 }
 
+join_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -275,15 +276,19 @@ set ram_net [add_buffer clkleaf_steer_ram [[$best getMaster] getName] \
 connect_sinks $ram_net $ram_pins
 puts "steering RAM on [$ram_net getName], beside [$best getName] under [$parent getName]"
 
+join_fences
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # BALANCE
-# The tap trees differ in depth, and a tile pin hangs right on its tap, so each early group
-# and tile gets delay buffers ahead of its root until its mean arrival at SS is within half
-# a buffer (13 ps) of the latest group's before balancing. The target stays fixed, because a
-# group that overshoots would otherwise pull every other group after it.
+# The tap trees differ in depth, and a tile pin hangs right on its tap. A tile's registers
+# lie its own insertion delay behind its pin, so each tile pin is balanced to the register
+# target less that delay. The register target is the later of the latest group's mean and
+# the latest tile pin plus the insertion, both before balancing. Each early group and tile
+# gets delay buffers ahead of its root until its mean arrival at SS is within half a buffer
+# (13 ps) of its own target. The targets stay fixed, because a group that overshoots would
+# otherwise pull every other group after it.
 proc group_members {root} {
   set members {}
   set pending [list [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]]
@@ -317,11 +322,16 @@ set tile_roots {}
 foreach tile {0 1 2 3 4 5 6 7} {
   dict set tile_roots clktile_u_tile$tile u_tile$tile/clk
 }
+set insertion [tile_insertion]
+set tile_delay [dict get $insertion ss]
+puts [format "tile insertion: ss %.1f ps, ff %.1f ps" $tile_delay [dict get $insertion ff]]
+
 # A BUFx4 with its short wire adds about 27 ps at SS.
 set delay_step 27.0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set arrivals [register_arrivals]
   set means {}
+  set goals {}
   dict for {root members} $roots {
     set times {}
     foreach name $members {
@@ -331,15 +341,20 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  if {$round == 1} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
+  set register_roots [dict keys $means]
   dict for {root pin} $tile_roots {
     dict set means $root [dict get [pin_arrival $pin] ss]
   }
+  if {$round == 1} {
+    set latest [tcl::mathfunc::max {*}[dict values [dict filter $means key clkroot_*]]]
+    set latest_tile [tcl::mathfunc::max {*}[dict values [dict filter $means key clktile_*]]]
+    set target [expr {max($latest, $latest_tile + $tile_delay)}]
+    puts [format "balance target: registers %.1f ps, tile pins %.1f ps" $target [expr {$target - $tile_delay}]]
+  }
   set inserted 0
   dict for {root mean} $means {
-    set early [expr {$latest - $mean}]
+    set goal [expr {$root in $register_roots ? $target : $target - $tile_delay}]
+    set early [expr {$goal - $mean}]
     puts [format "balance round %d: %-36s mean %6.1f ps, %6.1f ps early" $round $root $mean $early]
     for {set count 0} {$count < max(0, round($early / $delay_step))} {incr count} {
       set input [[$block findInst $root] findITerm A]
@@ -355,19 +370,7 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# Tree buffers join no fence, so each one that lands in a strip joins the strip's fence.
-foreach region [$block getRegions] {
-  set fence [lindex [$region getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {[regexp {^clk(buf|load|delay)} [$inst getName]] && [$inst getRegion] eq "NULL"
-        && $x >= [$fence xMin] && $x < [$fence xMax]
-        && $y >= [$fence yMin] && $y < [$fence yMax]} {
-      $region addInst $inst
-    }
-  }
-}
-
+join_fences
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals "after the tree"
@@ -389,23 +392,23 @@ report_clock_skew -hold
 report_corners "after the tree"
 
 # REPAIR
-# Hold only. Setup repair stayed in its first pass for over ten minutes, with or without
-# buffering, on 1,223 endpoints led by the max-delay paths into the pclk flops' SE pins.
-
-# Element ports must run straight to their tile pins. A hold buffer there can only be
-# legalized in the spine, up to 170 um away, and cost 1.2 ns of setup on elem_i.
-set element_nets [lmap bterm [[ord::get_db_block] getBTerms] {
-  if {![string match elem_* [$bterm getName]]} continue
-  $bterm getNet
-}]
-foreach net $element_nets {
-  $net setDoNotTouch 1
-}
+# Nets that cross the die, such as the tile chains' scan outputs to the south edge, get
+# repeaters first, because setup repair at SS only sizes, swaps Vt and swaps pins, as in the
+# tile's flow. Hold is repaired at FF with 5 ps over the SDC's 8 ps uncertainty.
+repair_design -max_wire_length 150
+repair_timing -setup -sequence "vt_swap,sizeup,swap"
 repair_timing -hold -hold_margin 5
-foreach net $element_nets {
-  $net setDoNotTouch 0
-}
-detailed_placement
+
+# Repair takes a quarter of an hour, so its result is kept in case legalization fails.
+write_db $build/4_1_cts_repaired.odb
+
+# LEGALIZATION
+# New cells that land in a strip join its fence. A repeater can start out over a tile or the
+# steering RAM, so the search reaches as far as in placement.
+join_fences
+set_port_buffers_status PLACED
+detailed_placement -max_displacement {2000 400}
+set_port_buffers_status FIRM
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 open_stage 5_1_global_route
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 save_stage 5_2_detail_route
 
 # The routed database is kept under another name for inspection, and the stage fails on

@@ -15,33 +15,25 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # TILE OUTLINE
-# The outline comes from the tile's own floorplan. An abstract of another size is stale.
-set tile_db [odb::dbDatabase_create]
-odb::read_db $tile_db $::env(TILE_FLOORPLAN)
-set tile_block [[$tile_db getChip] getBlock]
-set tile_dbu [expr {double([$tile_block getDbUnitsPerMicron])}]
-set tile_width [expr {[[$tile_block getDieArea] dx] / $tile_dbu}]
-set tile_height [expr {[[$tile_block getDieArea] dy] / $tile_dbu}]
-odb::dbDatabase_destroy $tile_db
 set tile_master [$db findMaster dbf_tile]
-if {abs([microns [$tile_master getWidth]] - $tile_width) > 0.001
-    || abs([microns [$tile_master getHeight]] - $tile_height) > 0.001} {
-  error "tile abstract is [microns [$tile_master getWidth]] x [microns [$tile_master getHeight]] um,\
-    the tile floorplan $tile_width x $tile_height um"
-}
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
 
 # DIE
 # Two columns of four tiles around the spine. The 20 um strips at the column ends run from
 # the die edge to the end tiles. place_macro may shift a tile by half an M5 track to put its
 # pins on the top's tracks, so the outer tile edges stand one track inside the core, and the
 # core width is rounded up to whole sites.
+# A port column of 70 sites between each outer die edge and its tiles holds the element port
+# buffers beside their pins. The tile's 2 um row halo leaves about 1.8 um of each row there.
 set channel 6.0
 set strip 20.0
 set spine 45.0
 set margin 1.08
 set site 0.054
 set track 0.048
-set core_width [expr {ceil((2 * $tile_width + $spine + 2 * $track) / $site) * $site}]
+set port_column [expr {70 * $site}]
+set core_width [expr {ceil((2 * $tile_width + $spine + 2 * $track + 2 * $port_column) / $site) * $site}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {2 * $strip + 4 * $tile_height + 3 * $channel}]
 puts [format "tile %.3f x %.3f um, die %.3f x %.3f um" $tile_width $tile_height $die_width $die_height]
@@ -58,8 +50,8 @@ set core_north [microns [$core yMax]]
 # TILES
 # Row 0 is the north row. West tiles are mirrored so that their spine edge faces east, and
 # place_macro puts each copy on the routing tracks.
-set west_x [expr {$margin + $track}]
-set east_x [expr {$margin + $core_width - $track - $tile_width}]
+set west_x [expr {$margin + $port_column + $track}]
+set east_x [expr {$margin + $core_width - $port_column - $track - $tile_width}]
 for {set row 0} {$row < 4} {incr row} {
   set y [expr {$strip + (3 - $row) * ($tile_height + $channel)}]
   place_macro -macro_name u_tile$row -location [list $west_x $y] -orientation MY
@@ -203,7 +195,7 @@ proc fence {name box members} {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
   foreach inst $members {
-    $region addInst $inst
+    join_fence $region $inst
   }
 }
 

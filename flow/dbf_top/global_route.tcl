@@ -12,38 +12,33 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
 # GLOBAL ROUTE
-# On overflow the stage stops, after the congestion report and a picture of the congestion.
-pin_access
-if {[catch {global_route -congestion_iterations 50 -verbose \
-      -congestion_report_file $build/reports/5_1_congestion.rpt} message]} {
-  catch {
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-      $build/reports/5_1_congestion.png
+# The router keeps an overflowed result, so that the congestion report is written before the
+# stage stops on overflow.
+proc check_congestion {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route left overflow, see $report"
   }
-  error "global route: $message"
 }
+
+file delete $build/reports/5_1_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/5_1_congestion.rpt
+check_congestion $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_clock_arrivals "at global route"
 report_corners "at global route"
 
-# REPAIR ON ROUTED WIRES
-# Element ports must run straight to their tile pins. A hold buffer there can only be
-# legalized in the spine, up to 170 um away.
-set element_nets [lmap bterm [[ord::get_db_block] getBTerms] {
-  if {![string match elem_* [$bterm getName]]} continue
-  $bterm getNet
-}]
-foreach net $element_nets {
-  $net setDoNotTouch 1
-}
-repair_timing -hold -hold_margin 5
-foreach net $element_nets {
-  $net setDoNotTouch 0
-}
+# HOLD REPAIR ON ROUTED WIRES
+# Setup repair after the tree takes a quarter of an hour, so only hold is repaired here.
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+repair_timing -hold -hold_margin 5
+join_fences
+set_port_buffers_status PLACED
+detailed_placement -max_displacement {2000 400}
+set_port_buffers_status FIRM
+file delete $build/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+check_congestion $build/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 global_connect
 

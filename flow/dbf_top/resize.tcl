@@ -5,17 +5,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# Element ports run straight to the tile pins across the 1 um edge margin, where no row can
-# hold a buffer, so their nets are kept out of buffering and repair.
-set element_nets {}
-foreach bterm [$block getBTerms] {
-  if {[string match elem_* [$bterm getName]]} {
-    lappend element_nets [$bterm getNet]
-  }
-}
-foreach net $element_nets {
-  $net setDoNotTouch 1
-}
+# Every port gets its own buffer at the pin. The element ports' buffers land in the port
+# columns, the others in the strips or at the ends of the spine.
 buffer_ports -inputs -outputs
 
 # A bus port's new buffer joins the strip fence of the register that it serves.
@@ -35,7 +26,7 @@ foreach bterm [$block getBTerms] {
       foreach neighbour [[$other getNet] getITerms] {
         set region [[$neighbour getInst] getRegion]
         if {$region ne "NULL"} {
-          $region addInst $buffer
+          join_fence $region $buffer
           break
         }
       }
@@ -44,14 +35,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The nets between the ports and their buffers are kept out of repair, so that no buffer is
+# removed and none is added in front of one. A buffer set dont_touch itself stops
+# repair_design (RSZ-3006) on the nets that it loads.
+set port_buffers [port_buffers]
+foreach buffer $port_buffers {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+puts "port buffers: [llength $port_buffers]"
+
 # DESIGN AND SETUP REPAIR
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 global_connect
-foreach net $element_nets {
-  $net setDoNotTouch 0
-}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -101,19 +101,37 @@ proc chain_order {members} {
   return [concat [serpentine $west 1] [serpentine $east 0]]
 }
 
-# Frees an output port from the tie cell that held it low in the RTL.
+# Frees an output port from the tie cell that held it low in the RTL. Synthesis may put
+# buffers between the tie cell and the port. Left in place, they keep driving a net that
+# write_verilog names after the port, which gives the port two drivers in the netlist.
 proc release_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
+      return
     }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
   }
 }
 

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   if {$region ne "NULL"} {
-    $region addInst $flop
+    join_fence $region $flop
   }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {

@@ -51,3 +51,58 @@ proc microns {dbu_value} {
 proc dbu {micron_value} {
   return [expr {round($micron_value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# FENCES
+proc join_fence {region inst} {
+  $region addInst $inst
+  set group [[ord::get_db_block] findGroup [$region getName]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
+# Cells that repair or the tree put down inside a strip join its fence. Left out, they would
+# be legalized outside it, far from the registers they serve.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        join_fence $region $inst
+        incr joined
+      }
+    }
+  }
+  puts "cells joining a strip fence: $joined"
+}
+
+# PORT BUFFERS
+# The buffer on each port's net, where the net holds the port and exactly one buffer pin.
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend found [[lindex $iterms 0] getInst]
+    }
+  }
+  return $found
+}
+
+# Repair may size a port buffer up, so legalization may move them again, and they are held
+# once more after it.
+proc set_port_buffers_status {status} {
+  foreach buffer [port_buffers] {
+    $buffer setPlacementStatus $status
+  }
+}
