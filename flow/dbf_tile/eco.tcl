@@ -147,8 +147,11 @@ proc repair_round {round} {
   }
   puts "round $round: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
+  # A round of threshold swaps alone keeps every wire, so the router is not started.
   global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
-  route_changes
+  if {[dict size $touched]} {
+    route_changes
+  }
 }
 
 # ROUNDS

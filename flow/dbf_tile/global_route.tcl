@@ -12,13 +12,22 @@ set_global_routing_layer_adjustment M4-M6 0.20
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on overflow, after writing its report.
-# Timing is repaired after the tree and again on the extracted routes, not here.
-# repair_timing with incremental global routing made one pass in more than ten minutes.
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 report_corners "at global route"
+
+# HOLD ON THE ROUTES
+# The coefficient RAM's write data lost 15 ps of hold between the tree's estimate and the
+# routes, and 4 ps more after extraction in r04. Only hold is repaired here: a setup pass
+# with incremental routing made one pass in more than ten minutes.
+global_route -start_incremental
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_corners "after hold repair on the routes"
 
 save_stage 5_1_global_route
