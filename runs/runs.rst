@@ -18,9 +18,15 @@ r05    top    detailed placement  -49.8      -303        not run    not run   n/
 r06    top    global route (cut)  -1,173.2   not split   -0.9       not done  n/a    not taken    40866fd    r06_top_cts_route.rst
 r07    top    detailed placement  -59.5      -5,108      not run    not run   n/a    148,534      261fd6a    r07_top_booth.rst
 r09    top    detailed placement  -45.8      -168        not run    not run   n/a    147,969      87edd31    r09_top_multiplier.rst
+r08    tile   ECO route (cut)     -10.6      -15.8       +4.5       not run   121    not taken    e9d974a    r08_tile_eco.rst
+r10    top    global route        -113.9     -5,389      -4.5       0         n/a    149,213      d54fb4f    r10_top_route.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
 including a 3.1 ns miss on the ``presetn`` bound, a constraint fault that
 the next commit fixed. The ``r04`` figures are sign-off's, on extracted parasitics, with hold at FF.
+The ``r08`` figures are the ECO stage's own extraction after its first round,
+before its 121 routing markers were cleared; the run was stopped. From ``r10``
+on, top figures after the tree use the flow SDC. ``r10`` ran the RTL of
+``21c769f`` and its detailed routing was stopped in the first pass.
 Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

@@ -35,5 +35,9 @@ foreach net {VDD VSS} first {25.0 50.0} {
     puts stderr "no M9 straps on $net"
     exit 1
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "sources.$net = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

@@ -271,6 +271,8 @@ foreach side {w e} first {0 4} {
 
 # Spine pins in runs centred on the spine, four M5 tracks apart. On the north edge the beam
 # output comes first from the west, then the clocks, resets and test controls, then APB.
+# The column chains run north through the four tiles, so their scan outputs leave at the
+# north edge, and the spine chains start and end at the south edge.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -297,9 +299,9 @@ proc place_pin_run {names y x_centre} {
 
 set spine_centre [expr {$die_width / 2}]
 place_pin_run [port_names {beam_tag* beam_q* beam_i* beam_valid clk pclk rst_n presetn scan_en test_mode
-  apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* apb_prdata* apb_pready apb_pslverr}] \
-  $die_height $spine_centre
-place_pin_run [port_names {scan_in* scan_out*}] 0 $spine_centre
+  {scan_out\[[0-7]\]} apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* apb_prdata*
+  apb_pready apb_pslverr}] $die_height $spine_centre
+place_pin_run [port_names {scan_in* {scan_out\[[89]\]} {scan_out\[1[01]\]}}] 0 $spine_centre
 
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
