@@ -16,14 +16,14 @@ TILE_ROUTED = $(abspath build/dbf_tile/abstract)
 TILE_GDS = $(abspath build/dbf_tile/6_final.gds)
 TILE_ABSTRACT = $(TOP_BUILD)/tile
 TILE_VIEWS = $(TILE_ABSTRACT)/dbf_tile.lef $(foreach corner,ss tt ff,$(TILE_ABSTRACT)/dbf_tile_$(corner).lib)
-TILE_STUB = $(TOP_BUILD)/dbf_tile_stub.v
+TILE_STUB = $(TOP_FLOW)/dbf_tile_stub.v
 
 TIMED = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_OPENROAD = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUILD) \
   TILE_ABSTRACT=$(TILE_ABSTRACT) QT_QPA_PLATFORM=offscreen \
   $(TIMED) openroad -no_init -no_splash -exit
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds TOP_FORCE
+.PHONY: top-views top-stub top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds TOP_FORCE
 
 TOP_FORCE:
 
@@ -52,10 +52,15 @@ $(TILE_VIEWS) &: $(TOP_BUILD)/tile.key
 
 top-views: $(TILE_VIEWS)
 
-# Synthesis sees the tile through a stub with its ports, rewritten only when they change.
-$(TILE_STUB): $(TILE_ABSTRACT)/dbf_tile.lef $(TOP_FLOW)/tile_stub.tcl
-	tclsh $(TOP_FLOW)/tile_stub.tcl $< $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+# Synthesis sees the tile through a committed stub with its ports, so that the top can be
+# synthesized before the tile is routed. Every copy of the views is checked against it.
+$(TOP_BUILD)/stub.checked: $(TILE_VIEWS) $(TILE_STUB) $(TOP_FLOW)/tile_stub.tcl
+	tclsh $(TOP_FLOW)/tile_stub.tcl $(TILE_ABSTRACT)/dbf_tile.lef $@.new
+	cmp -s $@.new $(TILE_STUB) || { echo "the tile's ports differ from $(TILE_STUB): run make top-stub"; exit 1; }
+	mv $@.new $@
+
+top-stub: $(TILE_VIEWS)
+	tclsh $(TOP_FLOW)/tile_stub.tcl $(TILE_ABSTRACT)/dbf_tile.lef $(TILE_STUB)
 
 # SYNTHESIS
 # The tile is a black box from the stub, and the steering RAM comes from the kit, so the
@@ -102,6 +107,10 @@ $(eval $(call top_stage,3_2_scan_stitch,scan_stitch,$(TOP_BUILD)/3_1_global_plac
 $(eval $(call top_stage,3_3_resize,resize,$(TOP_BUILD)/3_2_scan_stitch.odb,$(TOP_FLOW_SDC)))
 $(eval $(call top_stage,3_4_detail_place,detail_place,$(TOP_BUILD)/3_3_resize.odb,$(TOP_FLOW_SDC)))
 $(eval $(call top_stage,3_5_place_timing,place_report,$(TOP_BUILD)/3_4_detail_place.odb,$(TOP_FUNC_SDC),txt))
+
+# The stub check comes before the first stage that reads the views. As an order-only
+# prerequisite it leaves the stage keys alone.
+$(TOP_BUILD)/2_1_floorplan.key: | $(TOP_BUILD)/stub.checked
 
 top-floorplan: $(TOP_BUILD)/2_4_scan_swap.odb
 

@@ -13,8 +13,8 @@ steps=(
   early-tile
   check-floorplan
   check-floorplan-fault
-  check-scan-tile
-  check-scan-tile-fault
+  "check-scan-tile SCAN_TILE_ODB=build/dbf_tile/3_4_detail_place.odb"
+  "check-scan-tile-fault SCAN_TILE_ODB=build/dbf_tile/3_4_detail_place.odb"
   top-synth
   early-top
 )
@@ -25,7 +25,8 @@ failed_steps=()
 for step in "${steps[@]}"; do
   echo "=== $step"
   start=$(date +%s)
-  if make --no-print-directory "$step"; then
+  # A step may carry make variables after its target.
+  if make --no-print-directory $step; then
     passed=$((passed + 1))
     echo "=== $step passed in $(( $(date +%s) - start )) s"
   else

@@ -31,6 +31,7 @@ dict for {base entry} $ports {
   lappend lines "  [string tolower $direction] $range$base"
 }
 set file [open $stub_file w]
+puts $file "// Written by flow/dbf_top/tile_stub.tcl from the tile's LEF (make top-stub)."
 puts $file "(* blackbox *)"
 puts $file "module dbf_tile ("
 puts $file [join $lines ",\n"]

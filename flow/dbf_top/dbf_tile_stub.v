@@ -1,0 +1,37 @@
+// Written by flow/dbf_top/tile_stub.tcl from the tile's LEF (make top-stub).
+(* blackbox *)
+module dbf_tile (
+  input cfg_corr_enable,
+  input [3:0] cfg_corr_frames_log2,
+  input [3:0] cfg_tone_channel,
+  input clk,
+  output [1:0] corr_elem,
+  output [23:0] corr_i,
+  output [23:0] corr_q,
+  output corr_valid,
+  output [3:0] elem_error,
+  input [47:0] elem_i,
+  input [47:0] elem_q,
+  input [3:0] elem_valid,
+  output [19:0] psum_i,
+  output [19:0] psum_q,
+  output [5:0] psum_tag,
+  output psum_valid,
+  input rst_n,
+  input scan_en,
+  input [3:0] scan_in,
+  output [3:0] scan_out,
+  input test_mode,
+  input [11:0] tone_i,
+  input [11:0] tone_q,
+  input tone_valid,
+  input [103:0] tx_in,
+  output [103:0] tx_out,
+  input [5:0] wr_addr,
+  input [95:0] wr_data,
+  input wr_kind,
+  input wr_swap_coefs,
+  input wr_swap_weights,
+  input wr_valid
+);
+endmodule
