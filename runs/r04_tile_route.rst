@@ -192,3 +192,31 @@ Open
   minutes).
 - Not run: ``drc`` and ``lvs`` on the GDS, power, IR drop, and the top on
   the routed views.
+
+Full sign-off run
+-----------------
+
+The whole ``signoff run signoff/dbf_tile.toml`` was made twice on this
+database: once at ``21c769f``, and once with ``--record`` at ``f41103f``
+into ``build/signoff/dbf_tile``. The first run failed ``structure`` on the
+unread ``test_mode`` input, which the configuration now lists. The second
+run gave, in 29 minutes at four threads::
+
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  lvs          7 of 7 items passed, 303 s
+    PASS  crossings    2 of 2 items passed, 406 s
+    PASS  equiv        6 of 6 items passed, 594 s
+    OPEN  electrical   7 of 13 items passed, 850 s
+    OPEN  slack        31 of 36 items passed, 856 s
+    PASS  power        3 of 3 items passed, 1244 s
+    PASS  gatesim      12 of 12 items passed, 1383 s
+    FAIL  ir           0 of 2 items passed, 1459 s
+    PASS  rtl          6 of 6 items passed, 1666 s
+    PASS  drc          3 of 3 items passed, 1668 s
+    SIGNOFF FAIL dbf_tile (not signed off): 25 passed; failed: ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR drop is 1.39% on VDD and 1.32% on VSS against 0.5%, worst at the
+register files. Run ``r11`` records the cause and the fix. The ``drc`` check
+ran the kit's deck on 38 of the die's 187 windows and set aside 10,955
+markers in the 13 rules that stock blocks also break. ``runs/signoff.csv``
+holds the figures of this run.

@@ -27,10 +27,11 @@ column-end strips at both ends.
 
 The design is **not signed off**, and the RTL is **not frozen**.
 
-- **Tile.** It is routed to GDS with its hand-off views (run `r04`), and a
-  full `signoff run` was made on it. Since then, the failures of that run have
-  been addressed as follows:
-  - `structure` now passes, with `test_mode` listed as unread.
+- **Tile.** It is routed to GDS with its hand-off views (run `r04`). The
+  full `signoff run` on it, with `--record`, passes 25 checks, including
+  gatesim, equiv, rtl, structure, crossings, drc and lvs. It fails `ir` and
+  leaves `slack` and `electrical` open. The `ir` row was added to the pending
+  list after that run began. Later work on those three:
   - `ir` passes on the rebuilt tile of run `r11`, at 0.49%.
   - Hold passes in `r11`.
   - Setup at SS still misses in the weighting products (-25.8 ps in `r11`).
@@ -42,7 +43,8 @@ The design is **not signed off**, and the RTL is **not frozen**.
 
 Figures come from the runs named in the table (records in `runs/`, commits
 in `runs/runs.rst`). Testbench and check figures come from CI on commit
-`f41103f`.
+`f41103f`, run in a fresh clone with an empty HOME: 13 steps passed, 0 failed,
+in 39.5 minutes.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -71,7 +73,7 @@ in `runs/runs.rst`). Testbench and check figures come from CI on commit
 | RTL coverage, both levels | 90% lines and branches | pass; top 100% | CI |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r09 function run |
-| sign-off, both levels | SIGNOFF PASS | tile: not passed (r04 full run, 24 checks passed); top: not run | |
+| sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF FAIL, 25 checks passed, ir failed, slack and electrical open; top: not run | tile full run on r04, commit `f41103f` |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
