@@ -72,10 +72,23 @@ The worst setup path at global route is the correction filter's step
 paths are the west north strip's transmit-bus registers (``tx_w_out[103]``,
 -8.3 ps), whose clock is the earliest of the strips at FF.
 
+Scan
+----
+
+``make check-scan-top SCAN_TOP_ODB=build/top_final/3_4_detail_place.odb``
+traces and shifts every chain of the placed top, with the tiles from the
+final netlist of ``r04``::
+
+    check-scan-top: PASS, 12 chains with 59671 flops and 24 lockup latches shift through build/top_final/3_4_detail_place.odb (993 s)
+
+The spine chains no longer end in two drivers, since ``release_port`` now
+removes the buffers between the tie cell and each scan output.
+
 Open
 ----
 
-- Detailed routing, fill, the final stage and the GDS had not run when this
-  record was written.
+- Detailed routing was still running when this record was written. Its
+  first two passes left 14,586 and 1,841 markers at about 19 GB on six
+  threads. Fill, the final stage and the GDS have not run.
 - Setup at SS misses by 21.7 ps and hold at FF by 8.3 ps on the estimates at
   global route, which in the tile read 20 to 30 ps pessimistic for setup.

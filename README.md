@@ -102,8 +102,8 @@ Closed:
 - Own checks, each seen to fail on a bad input:
   - a four-state reset run at each level;
   - the scan shift through the tile's four chains on its final database;
-  - the scan shift through the top's twelve chains, 59,407 flops and 24
-    lockup latches (on the placed top);
+  - the scan shift through the top's twelve chains, 59,671 flops and 24
+    lockup latches, on the placed top of run `r12`;
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile;
   - the plan's targets that `signoff` does not measure (`check-targets`).
