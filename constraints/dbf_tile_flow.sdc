@@ -8,3 +8,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # instead of a buffer tree built for one.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Placement estimates kept the slew of a 100-load net under the limit, so repair_design
+# never split it, and its routed slew missed at SS. A fanout limit splits such nets.
+set_max_fanout 32 [current_design]

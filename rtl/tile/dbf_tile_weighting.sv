@@ -26,9 +26,13 @@ module dbf_tile_weighting (
   logic [7:0]         read_slot;
   logic [1:0]         read_select1;    // bank and beam half of the read in flight
   logic [1:0]         read_select2;
+  logic [1:0]         read_select2_inverted;
   logic [47:0]        bank_word;
+  logic [47:0]        bank_word_copy;
   logic [23:0]        beam_weight;
-  logic [23:0]        weight;
+  logic [23:0]        beam_weight_copy;
+  logic [11:0]        weight_i_copy [4];
+  logic [11:0]        weight_q_copy [4];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]         capture_slot;
@@ -45,8 +49,8 @@ module dbf_tile_weighting (
   logic [1:0]         sample_select;
   logic [31:0]        channel_sample;
 
-  logic signed [11:0] weight_i;
-  logic signed [11:0] weight_q;
+  logic signed [11:0] weight_i [4];
+  logic signed [11:0] weight_q [4];
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic signed [19:0] ii_high;
@@ -90,6 +94,7 @@ module dbf_tile_weighting (
     weight_read_address <= {read_slot[1:0], read_slot[7:4], read_slot[3]};
     read_select1 <= {weight_bank, read_slot[2]};
     read_select2 <= read_select1;
+    read_select2_inverted <= ~read_select1;
   end
 
   always_comb begin
@@ -105,9 +110,43 @@ module dbf_tile_weighting (
     end
   end
 
-  always_ff @(posedge clk) begin
-    weight <= beam_weight;
+  always_comb begin
+    if (read_select2_inverted[1]) begin
+      bank_word_copy = weight_read_data0;
+    end else begin
+      bank_word_copy = weight_read_data1;
+    end
+    if (read_select2_inverted[0]) begin
+      beam_weight_copy = bank_word_copy[23:0];
+    end else begin
+      beam_weight_copy = bank_word_copy[47:24];
+    end
   end
+
+  // WEIGHT COPIES
+  // One weight register for all four partial products of a half gave 52 loads on each bit and
+  // missed setup at SS by 26 ps, so each partial product has a copy of its own. Synthesis merges
+  // registers with equal inputs, so two copies hold the weight inverted and two come through a
+  // second select register that holds the select inverted.
+  always_ff @(posedge clk) begin
+    weight_i_copy[0] <= beam_weight[23:12];
+    weight_i_copy[1] <= ~beam_weight[23:12];
+    weight_i_copy[2] <= beam_weight_copy[23:12];
+    weight_i_copy[3] <= ~beam_weight_copy[23:12];
+    weight_q_copy[0] <= beam_weight[11:0];
+    weight_q_copy[1] <= ~beam_weight[11:0];
+    weight_q_copy[2] <= beam_weight_copy[11:0];
+    weight_q_copy[3] <= ~beam_weight_copy[11:0];
+  end
+
+  assign weight_i[0] = weight_i_copy[0];
+  assign weight_i[1] = ~weight_i_copy[1];
+  assign weight_i[2] = weight_i_copy[2];
+  assign weight_i[3] = ~weight_i_copy[3];
+  assign weight_q[0] = weight_q_copy[0];
+  assign weight_q[1] = ~weight_q_copy[1];
+  assign weight_q[2] = weight_q_copy[2];
+  assign weight_q[3] = ~weight_q_copy[3];
 
   // OPERAND REGISTERS
   // Channel c arrives one element per slot and moves to the operands at position 216 + 16c.
@@ -194,20 +233,18 @@ module dbf_tile_weighting (
   end
 
   // PARTIAL PRODUCTS
-  assign weight_i = weight[23:12];
-  assign weight_q = weight[11:0];
   assign sample_i = channel_sample[31:16];
   assign sample_q = channel_sample[15:0];
 
   always_ff @(posedge clk) begin
-    ii_high <= weight_i * $signed(sample_i[15:8]);
-    ii_low <= weight_i * $signed({1'b0, sample_i[7:0]});
-    qq_high <= weight_q * $signed(sample_q[15:8]);
-    qq_low <= weight_q * $signed({1'b0, sample_q[7:0]});
-    iq_high <= weight_i * $signed(sample_q[15:8]);
-    iq_low <= weight_i * $signed({1'b0, sample_q[7:0]});
-    qi_high <= weight_q * $signed(sample_i[15:8]);
-    qi_low <= weight_q * $signed({1'b0, sample_i[7:0]});
+    ii_high <= weight_i[0] * $signed(sample_i[15:8]);
+    ii_low <= weight_i[1] * $signed({1'b0, sample_i[7:0]});
+    qq_high <= weight_q[0] * $signed(sample_q[15:8]);
+    qq_low <= weight_q[1] * $signed({1'b0, sample_q[7:0]});
+    iq_high <= weight_i[2] * $signed(sample_q[15:8]);
+    iq_low <= weight_i[3] * $signed({1'b0, sample_q[7:0]});
+    qi_high <= weight_q[2] * $signed(sample_i[15:8]);
+    qi_low <= weight_q[3] * $signed({1'b0, sample_i[7:0]});
   end
 
   always_ff @(posedge clk) begin
