@@ -95,10 +95,21 @@ proc repair_round {round} {
   set cells [cell_state]
   set pins [net_pins]
 
+  # Each repair runs only on a miss of its own kind. Threshold swaps come first, since they
+  # keep every wire, so a round that needs nothing else never starts the router.
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap"
-  repair_timing -hold -hold_margin 6
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap"
+  }
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap"
+  }
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 3
+  }
 
   # Cells that keep their footprint and place are locked, so only new and resized cells move.
   set locked {}
