@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 build = "build/dbf_top"
+tile = "build/dbf_tile"
 
 [files]
 synth = "$build/1_synth.v"
@@ -20,9 +21,9 @@ sdc = ["constraints/dbf_top_shift.sdc"]
 
 [[macro]]
 name = "dbf_tile"
-lef = "build/dbf_tile/abstract/dbf_tile.lef"
-gds = "build/dbf_tile/6_final.gds"
-lib = { slow = "build/dbf_tile/abstract/dbf_tile_ss.lib", fast = "build/dbf_tile/abstract/dbf_tile_ff.lib", typical = "build/dbf_tile/abstract/dbf_tile_tt.lib" }
+lef = "$build/tile/dbf_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$build/tile/dbf_tile_ss.lib", fast = "$build/tile/dbf_tile_ff.lib", typical = "$build/tile/dbf_tile_tt.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -50,6 +51,31 @@ reason = "the spine's scan flops are swapped in and its chains stitched after pl
 scheme = "synchroniser"
 from = ["rst_n", "presetn"]
 reason = "outside reset pins, each synchronized into the domain it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle", "u_bridge_clk.ack_toggle"]
+reason = "the APB bridge's request and acknowledge toggles, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_strobe_full", "u_apb_slave.request_address"]
+reason = "request fields, held while the request toggle differs from the acknowledge; the clk half takes them only when its synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_clk.reply_rdata", "u_bridge_clk.reply_error"]
+reason = "reply, held from the end of a command until the next request; the pclk half takes it only when its synchronized acknowledge equals its request toggle"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup_*"]
+reason = "lockup latches at the joints of the column scan chains, where a chain passes from one tile's clock branch to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "every register is 32 bits wide and word-addressed, so the byte-offset bits are ignored, and the block grants every protection type alike"
 
 [[timing.port]]
 name = "*"
