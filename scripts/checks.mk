@@ -121,3 +121,13 @@ check-targets-fault:
 	! $(TARGETS_INPUTS) TARGETS_DIR=$(TARGETS_DIR)/fault TARGETS_BENCH_LOG=tests/fixtures/workload_tx_unequal.log \
 	  openroad -no_init -no_splash -exit scripts/check_targets.tcl > $(TARGETS_DIR)/fault/check.log 2>&1
 	grep '^FAIL  transmit bus, testbench .*west 10, east 12' $(TARGETS_DIR)/fault/check.log
+
+# LAYOUT PICTURES
+# The pictures in doc/images come from these two commands, run on the routed databases of
+# the runs that the README names.
+.PHONY: pictures
+pictures:
+	PICTURE_ODB=$(abspath $(TILE_BUILD)/6_final.odb) PICTURE_PNG=$(abspath doc/images/dbf_tile_routed.png) PICTURE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_ODB=$(abspath $(TOP_BUILD)/6_final.odb) PICTURE_PNG=$(abspath doc/images/dbf_top_routed.png) PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
