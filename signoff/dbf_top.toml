@@ -55,7 +55,8 @@ reason = "outside reset pins, each synchronized into the domain it resets"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request_toggle", "u_bridge_clk.ack_toggle"]
-reason = "the APB bridge's request and acknowledge toggles, each taken through a two-stage synchronizer"
+gated_by = ["u_bridge_clk.handshake_ready"]
+reason = "the APB bridge's request and acknowledge toggles, each taken through a two-stage synchronizer; the request synchronizer is held in reset by handshake_ready, the clk-side reset that ends 64 cycles after presetn"
 
 [[crossing]]
 scheme = "qualified"
