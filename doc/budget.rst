@@ -108,23 +108,24 @@ Both levels are timed flat with extracted parasitics in all eight placements
 column, with the column ends). The tile budget is then moved once, by group,
 toward the side that has slack, and the one resulting set closes both levels.
 
-The "before" figures come from ``make flat-timing`` on the top of run
-``r12`` at global route, with the top's wires estimated from the global
-routes (not extracted) and each tile's SPEF from the routed tile of ``r04``,
-setup at SS and hold at FF in ``func``. The full table is written to
-``build/flat_timing/flat_timing.txt``.
+The "before" figures come from ``make flat-timing`` on the routed top of run
+``r12`` (its final netlist and extracted SPEF) with the routed tile of ``r04``
+in every placement, setup at SS and hold at FF in ``func``. The full table is
+written to ``build/flat_timing/flat_timing.txt``. The same script on the top
+at global route, with its wires estimated, gave setup -66.2 ps and hold
+-9.4 ps at worst, on the same groups.
 
 =========  ===========  ============================  ========================
 tile       placement    worst port slack before       worst port slack after
 =========  ===========  ============================  ========================
-u_tile0    west, MY     setup -41.8, hold -9.4        not yet measured
-u_tile1    west, MY     setup -66.2, hold -6.0        not yet measured
-u_tile2    west, MY     setup -24.6, hold -0.3        not yet measured
-u_tile3    west, MY     setup -1.4, hold -6.5         not yet measured
-u_tile4    east, R0     setup 53.0, hold -7.6         not yet measured
-u_tile5    east, R0     setup -50.6, hold -3.0        not yet measured
-u_tile6    east, R0     setup -28.2, hold -1.9        not yet measured
-u_tile7    east, R0     setup 51.0, hold -7.6         not yet measured
+u_tile0    west, MY     setup -56.7, hold -3.4        not yet measured
+u_tile1    west, MY     setup -85.9, hold -10.7       not yet measured
+u_tile2    west, MY     setup -33.1, hold -4.1        not yet measured
+u_tile3    west, MY     setup -28.3, hold -2.2        not yet measured
+u_tile4    east, R0     setup 21.0, hold 2.2          not yet measured
+u_tile5    east, R0     setup -24.6, hold -7.7        not yet measured
+u_tile6    east, R0     setup -36.6, hold -3.8        not yet measured
+u_tile7    east, R0     setup 19.9, hold -5.1         not yet measured
 =========  ===========  ============================  ========================
 
 By group, over the eight placements:
@@ -132,23 +133,23 @@ By group, over the eight placements:
 ==================  ================  ===============  =====================================
 group               worst setup       worst hold       where
 ==================  ================  ===============  =====================================
-reset and scan      -66.2             +34.4            all but ``u_tile4`` and ``u_tile7``
-elements            +163.2            -7.6             every tile, worst ``u_tile7``
-transmit bus out    +494.3            -9.4             north tiles into the north strips
-tone and settings   +80.2             +63.6            south tiles
-scan outputs        +166.1            +11.0
-partial sums        +451.1            +16.7
-correlator, errors  +396.8            +6.9
-write port          +249.8            +47.3
-transmit bus in     +461.0            +36.6
-column ends in      +140.5            +4.6             both strips
-column ends out     +196.7            +40.6
+reset and scan      -85.9             +24.5            all but ``u_tile4`` and ``u_tile7``
+elements            +172.6            -10.7            every tile but ``u_tile4``, worst ``u_tile1``
+transmit bus out    +496.6            -3.4             ``u_tile0`` into the west north strip
+tone and settings   +38.1             +57.9            south tiles
+scan outputs        +171.5            +15.0
+partial sums        +468.0            +20.2
+correlator, errors  +381.1            +15.0
+write port          +207.6            +46.7
+transmit bus in     +496.6            +15.4
+column ends in      +112.2            +26.0            both strips
+column ends out     +280.2            +32.8
 ==================  ================  ===============  =====================================
 
 Setup misses only on the scan inputs. Every miss ends on the SI pin of a
-tile chain's first flop (``u_tile1/u_fft.stage1_delay_i[0][256]`` at
--66.2 ps), which ``func`` still times in one ``clk`` period with ``scan_en``
-held at 0, while the shift path itself has the 10 ns shift period.
-Hold misses by less than 10 ps on the element inputs and on the transmit bus
-out of the north tiles. Inside each tile, flat timing gives the tile's own
--9.5 ps setup and -17.1 ps hold of ``r04``.
+tile chain's first flop, which ``func`` still times in one ``clk`` period
+with ``scan_en`` held at 0, while the shift path itself has the 10 ns shift
+period. Hold misses by at most 10.7 ps on the element inputs, and by 3.4 ps
+on the transmit bus out of ``u_tile0``. Inside each tile, flat timing gives
+the tile's own -9.5 ps setup and -17.1 ps hold of ``r04``. The tile of
+``r13`` meets both on its own, and flat timing has not been run with it.

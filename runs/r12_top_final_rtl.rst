@@ -84,11 +84,102 @@ final netlist of ``r04``::
 The spine chains no longer end in two drivers, since ``release_port`` now
 removes the buffers between the tie cell and each scan output.
 
+Detailed routing to GDS
+-----------------------
+
+Detailed routing ran again from the global routes, at ``NUM_CORES=8``, and
+ended with no marker after six passes (14,586, 1,841, 1,091, 17, 0 and 0) in
+86 minutes at 22.1 GB. The fill stage first stopped with DPL-0050 on the
+first RVT row, since it offered only LVT fillers. With fillers of every
+threshold voltage (``6309685``) it took 5 minutes, the final stage 3 and the
+GDS merge with the tile's 1. The core is at 83% utilization.
+
+The final stage's own extraction, with the flow SDC::
+
+    ss max worst slack -44.40 ps
+    ff min worst slack -5.92 ps
+
+Clock arrivals after extraction, midway between early and late, in ps:
+
+================  =====  =======  =====  =======  =====
+group             count  SS mean  off    FF mean  off
+================  =====  =======  =====  =======  =====
+west north strip  161    598.2    11.2   386.9    7.9
+east north strip  104    599.3    7.9    386.7    6.6
+west south strip  104    568.8    38.4   371.0    22.4
+east south strip  104    572.6    34.8   374.4    19.0
+beam outputs      47     617.4    11.6   393.9    2.2
+all registers     7383   606.5    76.2   392.5    39.4
+================  =====  =======  =====  =======  =====
+
+The groups that were within 14 ps of the mean at global route now spread over
+50 ps, and the registers as a whole from 568 to 683 ps at SS. The worst setup
+path shows it: it starts at a row 1 register clocked at 659 ps and ends in
+the register file's read data, clocked by the north strip's branch at
+576 ps::
+
+    _98138_/CLK                                        0.6591
+    ...
+    u_regfile.command_rdata[11]$_SDFFE_PN0P_/D         1.5316   arrival
+    u_regfile.command_rdata[11]$_SDFFE_PN0P_/CLK       1.5193
+    slack (VIOLATED)                                   -0.0444
+
+The balance of the tree was set with placement estimates and checked at
+global route. The branches' delay chains need a second balance on extracted
+wires.
+
+Sign-off
+--------
+
+``signoff run signoff/dbf_top.toml -D build=build/top_final`` (the tile's
+GDS from ``r04``), in ``build/signoff/top_full_r12``:
+
+==============  =======================================================================
+check           result
+==============  =======================================================================
+slack           setup -44.4 ps at SS in ``func``, 290 of 17,762 endpoints, TNS
+                -2.565 ns; hold -5.9 ps at FF (13 endpoints) and -2.7 ps at TT
+                (5), on shift paths in the update engine's multipliers
+electrical      6 pins over the 320 ps slew limit at SS, worst 349 ps at the
+                lockup latch ``u_lockup_tile1_0``
+ir              9.82% on VDD and 10.93% on VSS, against 2.5%
+structure       the 24 lockup latches and five ignored APB inputs were not
+                listed under ``[[allow]]``
+crossings       the APB bridge's toggles and held fields had no
+                ``[[crossing]]`` entry
+equiv, rtl      pass, with ``scan_en`` and ``test_mode`` at 0
+gatesim, lvs    pass
+routing, grid   pass
+==============  =======================================================================
+
+The IR drop is the top grid's own. Spine cells at the south edge read
+0.654 V on VDD (45.7 mV down) and 51.5 mV on VSS, away from the tiles. The
+analysis puts each tile's 60.8 mW at one node, which reads 68.7 mV of drop at
+``u_tile5``. The M8 and M9 straps are 1.6 um wide at a 50 um pitch per rail,
+and M9 has 0.4 ohm a square in sign-off's analysis, so the grid above M7 needs more metal or more
+bumps for the 0.51 W of the die.
+
+``structure`` and ``crossings`` fail on missing entries in the configuration,
+not on the design. The entries were added after this run, and partial runs on
+the same layout pass both (``--only structure`` and ``--only crossings``).
+``levels`` fails because the top holds the tile of ``r04``, whose sign-off
+report is older than the RTL change of ``c19fbe8``. A partial run with
+``--record`` wrote the top's first rows to ``runs/signoff.csv``.
+
+Scan on the final database
+--------------------------
+
+::
+
+    check-scan-top: PASS, 12 chains with 59671 flops and 24 lockup latches shift through build/top_final/6_final.odb (1193 s)
+
 Open
 ----
 
-- Detailed routing was still running when this record was written. Its
-  first two passes left 14,586 and 1,841 markers at about 19 GB on six
-  threads. Fill, the final stage and the GDS have not run.
-- Setup at SS misses by 21.7 ps and hold at FF by 8.3 ps on the estimates at
-  global route, which in the tile read 20 to 30 ps pessimistic for setup.
+- The clock tree's balance on extracted wires, the setup misses that follow
+  from it, and the slew at the lockup latches.
+- The top grid above M7, for the IR drop.
+- The top was built on the views of the ``r04`` tile. The tile of ``r13`` has
+  a clock insertion 19 ps shorter at SS (253 against 272 ps, midway between
+  the views' earliest and latest paths), so the top's tree must be balanced
+  again on its views.

@@ -21,7 +21,8 @@ r09    top    detailed placement  -45.8      -168        not run    not run   n/
 r08    tile   ECO route (cut)     -10.6      -15.8       +4.5       not run   121    not taken    e9d974a    r08_tile_eco.rst
 r10    top    global route        -113.9     -5,389      -4.5       0         n/a    149,213      d54fb4f    r10_top_route.rst
 r11    tile   routed (ECO cut)    -25.8      -95.5       +5.4       0         0      not taken    64d65d4    r11_tile_memory_grid.rst
-r12    top    global route        -21.7      -1,751      -8.3       0         n/a    148,773      7e708df    r12_top_final_rtl.rst
+r12    top    routed, GDS         -44.4      -2,565      -5.9       0         0      148,773      7e708df    r12_top_final_rtl.rst
+r13    tile   routed, GDS         +4.6       0           +2.3       0         0      9,802        6309685    r13_tile_weight_copies.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -33,5 +34,7 @@ on, top figures after the tree use the flow SDC. ``r10`` ran the RTL of
 ``21c769f`` and its detailed routing was stopped in the first pass. The
 ``r11`` figures are sign-off's on the routed tile before its ECO round, which
 was stopped. The ``r12`` placement figures (-14.3 ps, TNS -58.9 ps) use the
-``func`` SDC with ideal clocks, and the row gives global route.
+``func`` SDC with ideal clocks; at global route it read -21.7 ps and -8.3 ps
+of hold, and the row gives sign-off's figures on the routed top. The ``r13``
+figures are sign-off's.
 Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
