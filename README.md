@@ -53,7 +53,8 @@ The design is **not signed off**. The RTL is **frozen** at commit `c19fbe8`.
 Figures come from the runs named in the table (records in `runs/`, commits
 in `runs/runs.rst`). Sign-off figures come from the full runs on the RTL and
 flow of commit `6309685`, the tile's with the pending list of this README's
-commit and the top's with the configuration of `6309685`. CI on this commit is given under Open.
+commit and the top's with the configuration of `6309685`. CI on commit
+`ee685a5` passed in a fresh clone (see Open for its time).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -72,12 +73,12 @@ commit and the top's with the configuration of `6309685`. CI on this commit is g
 | column-end and beam registers around the mean clock arrival | within 47 ps | strips up to 38.4 ps off at SS, beam 11.6 ps | r12, extracted |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench |
-| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, netlist |
-| tile outline and start utilization | 1.6:1, 52% | 165.456 x 103.410 um (1.600), 52.0% | `check-targets` |
-| channels between tiles | at most 10 um | 5.98 to 6.03 um | `check-targets` |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets` |
-| SLVT share | at most 28% per level | tile 11.4%, top 9.4% of cells | `check-targets` |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, and the r12 netlist |
+| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r12 and r13 netlists |
+| tile outline and start utilization | 1.6:1, 52% | 165.19 x 103.14 um core (1.602), 52.0% | `check-targets`, r13 |
+| channels between tiles | at most 10 um | 5.98 to 6.03 um | `check-targets`, r12 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r12 |
+| SLVT share | at most 28% per level | tile 10.6%, top 13.9% of cells | `check-targets`, r13 and r12 |
 | tile size | planned 27,000 cells | 45,909 synthesized | r13 |
 | spine size | planned 18,000 cells | 53,666 synthesized | r09 |
 | RTL coverage, both levels | 90% lines and branches | pass; top 100% | sign-off, r12 and r13 |
@@ -124,7 +125,9 @@ Closed:
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile, on the final netlists
     of `r12` and `r04` in all eight placements (`doc/budget.rst`);
-  - the plan's targets that `signoff` does not measure (`check-targets`).
+  - the plan's targets that `signoff` does not measure (`check-targets`); on
+    `r13` and `r12` it passes every target but the two IR-drop shares,
+    which fail as in sign-off.
 - `make signoff` runs every level to GDS, both sign-off runs and the own
   checks.
 
@@ -155,8 +158,11 @@ Open (also in `signoff/pending`):
 - **Cell counts.** Both levels exceed their planned cell counts (tile 1.7
   times, spine 3.0 times). The locked limits state both planned counts at
   twice the specification's figures.
-- **CI time.** CI now runs in three lanes side by side (function checks, the
-  tile's physical checks, the top's synthesis), aiming at 20 minutes.
+- **CI time.** CI runs in three lanes side by side (function checks, the
+  tile's physical checks, the top's synthesis). On commit `ee685a5`, in a
+  fresh clone with an empty HOME, it passed 13 steps with none failed in
+  23.5 minutes, against an aim of 20. The tile lane sets the time: its
+  synthesis and placement took 16.4 minutes beside the other lanes.
 
 ## Use
 
