@@ -23,6 +23,7 @@ r10    top    global route        -113.9     -5,389      -4.5       0         n/
 r11    tile   routed (ECO cut)    -25.8      -95.5       +5.4       0         0      not taken    64d65d4    r11_tile_memory_grid.rst
 r12    top    routed, GDS         -44.4      -2,565      -5.9       0         0      148,773      7e708df    r12_top_final_rtl.rst
 r13    tile   routed, GDS         +4.6       0           +2.3       0         0      9,802        6309685    r13_tile_weight_copies.rst
+r14    top    resize (stopped)    not taken  not taken   not run    not run   n/a    not taken    eb82cb1    this table
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -36,5 +37,7 @@ on, top figures after the tree use the flow SDC. ``r10`` ran the RTL of
 was stopped. The ``r12`` placement figures (-14.3 ps, TNS -58.9 ps) use the
 ``func`` SDC with ideal clocks; at global route it read -21.7 ps and -8.3 ps
 of hold, and the row gives sign-off's figures on the routed top. The ``r13``
-figures are sign-off's.
+figures are sign-off's. ``r14`` rebuilt the top on the views of ``r13`` and
+stopped at detailed placement, where the port-buffer check found the
+``scan_en`` port net split over four buffers by ``repair_design``.
 Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

@@ -142,7 +142,10 @@ Open (also in `signoff/pending`):
   grid above M7 needs wider or denser M8 and M9 straps, or more bumps.
 - **Top on the final tile.** The top of `r12` uses the views of `r04`. The
   tile of `r13` has a clock insertion 19 ps shorter at SS, so the top must be
-  rebuilt and balanced on its views.
+  rebuilt and balanced on its views. A first rebuild on them (run `r14`)
+  stopped at detailed placement. There the port-buffer check found that
+  `repair_design` had split the `scan_en` port net over four buffers
+  (`wire1283` and three `fanout` buffers), leaving no buffer of its own.
 - **Tile IR drop.** 0.559% on one row along the east edge above the
   coefficient RAM, where the hold buffers of the element inputs sit.
 - **Flat timing** on the tile of `r13`, and the rebudget. Before it, setup
