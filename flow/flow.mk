@@ -19,7 +19,7 @@ TILE_OPENROAD = TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=
   /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -no_splash -exit
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place check-floorplan check-floorplan-fault FORCE \
-  tile-cts tile-route tile-eco tile-final tile-gds tile-views
+  tile-cts tile-route tile-eco tile-grid-eco tile-final tile-gds tile-views
 
 FORCE:
 
@@ -85,13 +85,16 @@ $(eval $(call tile_stage,5_1_global_route,global_route,$(TILE_BUILD)/4_1_cts.odb
 $(eval $(call tile_stage,5_2_detail_route,detail_route,$(TILE_BUILD)/5_1_global_route.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
 $(eval $(call tile_stage,5_3_fill,fill,$(TILE_BUILD)/5_2_detail_route.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
 $(eval $(call tile_stage,5_4_eco,eco,$(TILE_BUILD)/5_3_fill.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
-$(eval $(call tile_stage,6_final,final,$(TILE_BUILD)/5_4_eco.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,5_5_grid_eco,grid_eco,$(TILE_BUILD)/5_4_eco.odb,$(TILE_FLOW_SDC)))
+$(eval $(call tile_stage,6_final,final,$(TILE_BUILD)/5_5_grid_eco.odb $(TILE_CORNERS),$(TILE_FLOW_SDC)))
 
 tile-cts: $(TILE_BUILD)/4_1_cts.odb
 
 tile-route: $(TILE_BUILD)/5_2_detail_route.odb
 
 tile-eco: $(TILE_BUILD)/5_4_eco.odb
+
+tile-grid-eco: $(TILE_BUILD)/5_5_grid_eco.odb
 
 tile-final: $(TILE_BUILD)/6_final.odb
 
