@@ -23,7 +23,7 @@ TOP_OPENROAD = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUI
   TILE_ABSTRACT=$(TILE_ABSTRACT) QT_QPA_PLATFORM=offscreen \
   $(TIMED) openroad -no_init -no_splash -exit
 
-.PHONY: top-views top-stub top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds TOP_FORCE
+.PHONY: top-views top-stub top-synth top-floorplan top-place top-cts top-route top-fill top-eco top-final top-gds TOP_FORCE
 
 TOP_FORCE:
 
@@ -124,13 +124,16 @@ $(eval $(call top_stage,4_1_cts,cts,$(TOP_BUILD)/3_4_detail_place.odb $(TOP_CORN
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP_BUILD)/4_1_cts.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
 $(eval $(call top_stage,5_3_fill,fill,$(TOP_BUILD)/5_2_detail_route.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
-$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_3_fill.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,5_4_eco,eco,$(TOP_BUILD)/5_3_fill.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
+$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_4_eco.odb $(TOP_CORNERS),$(TOP_FLOW_SDC)))
 
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
 
 top-fill: $(TOP_BUILD)/5_3_fill.odb
+
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 
 top-final: $(TOP_BUILD)/6_final.odb
 

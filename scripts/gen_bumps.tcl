@@ -9,32 +9,46 @@ read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $units}]
 set die_height [expr {double([$die yMax]) / $units}]
 
-# BUMP ROWS
-# VDD bumps sit at 25 um plus whole pitches, VSS bumps half a pitch higher, so that the
-# two rails form one staggered grid. Each pad feeds its strap over its own width.
+# BUMP GRID
+# VDD bumps sit at 25 um plus whole pitches in x and y, VSS bumps half a pitch further in
+# both, so that the two rails form one staggered grid. A bump feeds every M9 strap of its
+# net under its pad, at points 2 um apart along the strap.
 puts "\[power\]"
 foreach net {VDD VSS} first {25.0 50.0} {
-  set points {}
+  set straps {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-      set bottom [expr {double([$box yMin]) / $units}]
-      set top [expr {double([$box yMax]) / $units}]
-      for {set y $first} {$y + $pad / 2 <= $top && $y < $die_height} {set y [expr {$y + $pitch}]} {
-        if {$y - $pad / 2 < $bottom} { continue }
-        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
-        }
-      }
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {double([$box yMin]) / $units}] [expr {double([$box yMax]) / $units}]]
     }
   }
-  if {[llength $points] == 0} {
-    puts stderr "no M9 straps on $net"
-    exit 1
+  set points {}
+  set bumps 0
+  for {set bump_x $first} {$bump_x + $pad / 2 <= $die_width} {set bump_x [expr {$bump_x + $pitch}]} {
+    for {set bump_y $first} {$bump_y + $pad / 2 <= $die_height} {set bump_y [expr {$bump_y + $pitch}]} {
+      set fed 0
+      foreach strap $straps {
+        lassign $strap x bottom top
+        if {abs($x - $bump_x) > $pad / 2} { continue }
+        for {set y [expr {$bump_y - $pad / 2}]} {$y <= $bump_y + $pad / 2} {set y [expr {$y + $step}]} {
+          if {$y >= $bottom && $y <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+            set fed 1
+          }
+        }
+      }
+      if {!$fed} {
+        puts stderr "the $net bump at ($bump_x, $bump_y) lands on no M9 strap"
+        exit 1
+      }
+      incr bumps
+    }
   }
+  puts "# $net: $bumps bumps"
   puts "sources.$net = \["
   foreach point $points {
     puts "  $point,"

@@ -394,8 +394,10 @@ report_corners "after the tree"
 # REPAIR
 # Nets that cross the die, such as the tile chains' scan outputs to the south edge, get
 # repeaters first, because setup repair at SS only sizes, swaps Vt and swaps pins, as in the
-# tile's flow. Hold is repaired at FF with 5 ps over the SDC's 8 ps uncertainty.
-repair_design -max_wire_length 150
+# tile's flow. Hold is repaired at FF with 5 ps over the SDC's 8 ps uncertainty. Slew and
+# load are repaired with 20% margin, because extraction of run r12 put six pins that had
+# met the estimate up to 9% over the slew limit.
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "vt_swap,sizeup,swap"
 repair_timing -hold -hold_margin 5
 

@@ -29,9 +29,11 @@ report_clock_arrivals "at global route"
 report_corners "at global route"
 
 # HOLD REPAIR ON ROUTED WIRES
-# Setup repair after the tree takes a quarter of an hour, so only hold is repaired here.
+# Setup repair after the tree takes a quarter of an hour, so only hold is repaired here. The
+# margin is 10 ps, because extraction of run r12 found hold misses of up to 5.9 ps behind a
+# 5 ps margin here.
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 join_fences
 set_port_buffers_status PLACED
 detailed_placement -max_displacement {2000 400}

@@ -9,6 +9,34 @@ set block [ord::get_db_block]
 # columns, the others in the strips or at the ends of the spine.
 buffer_ports -inputs -outputs
 
+# Global placement keeps the buffers of its timing-driven repair, and buffer_ports passes over
+# an input whose net already drives buffers (scan_en in run r14). Such an input gets a buffer
+# here, at its pin.
+set db [ord::get_db]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] port_buffer_$name]
+  set output [odb::dbNet_create $block port_buffer_${name}_out]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$bterm getName] gets its own port buffer"
+}
+
 # A bus port's new buffer joins the strip fence of the register that it serves.
 foreach bterm [$block getBTerms] {
   if {![string match tx_* [$bterm getName]]} {
@@ -50,9 +78,10 @@ foreach buffer $port_buffers {
 puts "port buffers: [llength $port_buffers]"
 
 # DESIGN AND SETUP REPAIR
+# Buffer removal is left out, so that no port buffer is taken out.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 global_connect
 
 estimate_parasitics -placement
