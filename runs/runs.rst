@@ -24,6 +24,7 @@ r11    tile   routed (ECO cut)    -25.8      -95.5       +5.4       0         0 
 r12    top    routed, GDS         -44.4      -2,565      -5.9       0         0      148,773      7e708df    r12_top_final_rtl.rst
 r13    tile   routed, GDS         +4.6       0           +2.3       0         0      9,802        6309685    r13_tile_weight_copies.rst
 r14    top    resize (stopped)    not taken  not taken   not run    not run   n/a    not taken    eb82cb1    this table
+r16    tile   grid ECO, GDS       +4.6       0           +2.3       0         0      9,802        4fcba48    r16_tile_grid_eco.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -39,5 +40,7 @@ was stopped. The ``r12`` placement figures (-14.3 ps, TNS -58.9 ps) use the
 of hold, and the row gives sign-off's figures on the routed top. The ``r13``
 figures are sign-off's. ``r14`` rebuilt the top on the views of ``r13`` and
 stopped at detailed placement, where the port-buffer check found the
-``scan_en`` port net split over four buffers by ``repair_design``.
+``scan_en`` port net driving three buffers that timing-driven global
+placement had kept and ``buffer_ports`` then passed over. The ``r16``
+figures are sign-off's, on the routed tile of ``r13`` with the grid ECO.
 Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
