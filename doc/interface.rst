@@ -187,6 +187,10 @@ Correction gains
   cycle of that write wins, and the update is lost. An APB write in the 13
   cycles before it is overwritten by the update. Software therefore writes
   ``K`` with LOOP_ENABLE clear.
+- A read of ``K[e]``, ``R_I[e]`` or ``R_Q[e]`` takes one ``clk`` cycle more
+  than a read of a register, since the correction block registers its read
+  port. The value read is the one held in the cycle in which the access
+  executes.
 - UPDATE_COUNT counts the rounds that start while LOOP_ENABLE is set. A
   round starts with tile 0's last correlator beat of a group.
 

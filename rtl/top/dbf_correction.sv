@@ -142,8 +142,13 @@ module dbf_correction (
   end
 
   // READ PORTS
-  assign apb_k = {gain_i[apb_index], gain_q[apb_index]};
-  assign apb_r = {result_i[apb_index], result_q[apb_index]};
+  // The APB read port is registered: the gain and result registers stand along the whole
+  // spine, and the register file that takes the word stands at its north end.
+  always_ff @(posedge clk) begin
+    apb_k <= {gain_i[apb_index], gain_q[apb_index]};
+    apb_r <= {result_i[apb_index], result_q[apb_index]};
+  end
+
   assign engine_k = {gain_i[engine_index], gain_q[engine_index]};
 
   // ELEMENT TIMING

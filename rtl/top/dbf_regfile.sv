@@ -87,11 +87,12 @@ module dbf_regfile (
     KIND_STEER
   } kind_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
     WAIT_COEF,
-    WAIT_STEER
+    WAIT_STEER,
+    WAIT_READ
   } state_t;
 
   // DECODE
@@ -148,6 +149,8 @@ module dbf_regfile (
         state <= WAIT_STEER;
       end else if ((kind == KIND_REGISTER) && command_write && (register_number == COEF_COMMAND)) begin
         state <= WAIT_COEF;
+      end else if (((kind == KIND_GAIN) || (kind == KIND_RESULT)) && !command_write) begin
+        state <= WAIT_READ;
       end else begin
         state <= IDLE;
       end
@@ -155,14 +158,20 @@ module dbf_regfile (
       state <= IDLE;
     end else if ((state == WAIT_STEER) && steer_done) begin
       state <= IDLE;
+    end else if (state == WAIT_READ) begin
+      state <= IDLE;
     end
   end
 
   logic execute;
   logic register_write;
+  logic array_read;
 
   assign execute = (state == EXECUTE);
   assign register_write = execute && (kind == KIND_REGISTER) && command_write;
+
+  // A read of K or R waits one cycle for the registered read port of the correction block.
+  assign array_read = execute && ((kind == KIND_GAIN) || (kind == KIND_RESULT)) && !command_write;
 
   // SETTINGS
   logic [31:0] coef_data_lo;
@@ -328,6 +337,7 @@ module dbf_regfile (
   end
 
   // REPLY
+  // K and R arrive from registers in the correction block, valid in WAIT_READ.
   logic [31:0] execute_rdata;
 
   always_comb begin
@@ -344,7 +354,7 @@ module dbf_regfile (
       command_done <= 1'b0;
       command_rdata <= 32'd0;
       command_error <= 1'b0;
-    end else if (execute && (kind != KIND_STEER) && !register_write) begin
+    end else if (execute && (kind != KIND_STEER) && !register_write && !array_read) begin
       command_done <= 1'b1;
       command_rdata <= command_write ? 32'd0 : execute_rdata;
       command_error <= (kind == KIND_ERROR);
@@ -355,6 +365,10 @@ module dbf_regfile (
     end else if ((state == WAIT_COEF) && coef_grant) begin
       command_done <= 1'b1;
       command_rdata <= 32'd0;
+      command_error <= 1'b0;
+    end else if (state == WAIT_READ) begin
+      command_done <= 1'b1;
+      command_rdata <= execute_rdata;
       command_error <= 1'b0;
     end else if ((state == WAIT_STEER) && steer_done) begin
       command_done <= 1'b1;
