@@ -24,6 +24,7 @@ r11    tile   routed (ECO cut)    -25.8      -95.5       +5.4       0         0 
 r12    top    routed, GDS         -44.4      -2,565      -5.9       0         0      148,773      7e708df    r12_top_final_rtl.rst
 r13    tile   routed, GDS         +4.6       0           +2.3       0         0      9,802        6309685    r13_tile_weight_copies.rst
 r14    top    resize (stopped)    not taken  not taken   not run    not run   n/a    not taken    eb82cb1    this table
+r15    top    DR pass 2 (cut)     -21.2      -1,783      +0.9       0         n/a    not taken    f83bebd    r15_top_grid_balance.rst
 r16    tile   grid ECO, GDS       +4.6       0           +2.3       0         0      9,802        4fcba48    r16_tile_grid_eco.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
@@ -43,4 +44,5 @@ stopped at detailed placement, where the port-buffer check found the
 ``scan_en`` port net driving three buffers that timing-driven global
 placement had kept and ``buffer_ports`` then passed over. The ``r16``
 figures are sign-off's, on the routed tile of ``r13`` with the grid ECO.
-Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+The ``r15`` figures are the global-route estimates after hold repair; its
+detailed routing was cut by a stop of the build machine. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

@@ -19,6 +19,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  # An input that the design does not read (apb_paddr[1:0], apb_pprot) needs no buffer.
+  if {[llength $iterms] == 0} {
+    continue
+  }
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
