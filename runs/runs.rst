@@ -26,6 +26,7 @@ r13    tile   routed, GDS         +4.6       0           +2.3       0         0 
 r14    top    resize (stopped)    not taken  not taken   not run    not run   n/a    not taken    eb82cb1    this table
 r15    top    DR pass 2 (cut)     -21.2      -1,783      +0.9       0         n/a    not taken    f83bebd    r15_top_grid_balance.rst
 r16    tile   grid ECO, GDS       +4.6       0           +2.3       0         0      9,802        4fcba48    r16_tile_grid_eco.rst
+r17    tile   rebuilt, GDS        +4.6       0           +2.3       0         0      9,802        9ef7fdc    r17_tile_rebuild.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -45,4 +46,5 @@ stopped at detailed placement, where the port-buffer check found the
 placement had kept and ``buffer_ports`` then passed over. The ``r16``
 figures are sign-off's, on the routed tile of ``r13`` with the grid ECO.
 The ``r15`` figures are the global-route estimates after hold repair; its
-detailed routing was cut by a stop of the build machine. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+detailed routing was cut by a stop of the build machine. ``r17`` rebuilt the tile of ``r16`` in an empty build folder at the same
+thread counts, with the same figures at every stage and at sign-off. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
