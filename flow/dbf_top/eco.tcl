@@ -341,55 +341,227 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 puts "buffers swapped for useful skew: $skewed"
 report_corners "after useful skew"
 
-# SETUP REPAIR
-# Only threshold swaps, so every wire stays. Hold and slew misses would need new cells and a
-# new route, and are left to the final report.
-# The router's incremental mode is opened around repair, whose swaps report the nets that
-# they touch to it. Repair still sizes a few cells up in its last phases, so every cell that
-# changed its footprint or its connections is checked, and a resized cell gets its own
-# footprint back.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+# SETUP, HOLD AND SLEW SWAPS
+# Every change is one threshold step of a cell, made with swapMaster, so each footprint and
+# every wire stays and the router is never opened. Run r18 let repair_timing make the setup
+# swaps inside the router's incremental mode: closing it dropped the detailed wires of 179
+# nets, and a later try without it stopped repair on signal 11 in the router's callback,
+# while the nets still lost their wires with the mode left open. The stage checks before it
+# saves that every net still has its wires.
+#
+# A miss is followed back from its endpoint through the input with the worst slack of its
+# kind, past cells that cannot take the step, and stops at a register or a clock buffer.
+# Setup: every cell on that path that can get faster does, where every path through its
+# outputs keeps 10 ps of hold slack. Hold: the first cell that can get slower does, where
+# every path through its outputs keeps 30 ps of setup slack. On the routed top of run r18 the
+# hold misses were shift paths through R hold buffers to the next flop's SI, a macro input
+# and an element input, by at most 6.6 ps at FF.
+proc net_driver {pin} {
+  if {$pin eq "" || $pin eq "NULL"} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    # A top-level port gives no net this way; its net has its name.
+    set net [get_nets -quiet [get_full_name $pin]]
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    puts "  no net found for [get_full_name $pin]"
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
 }
 
-if {[sta::worst_slack -max] < 0} {
-  set masters {}
-  set connections {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set connections [$inst getName] [lmap iterm [$inst getITerms] {$iterm getNet}]
-  }
-  estimate_parasitics -placement
-  foreach scene {ss ff} {
-    read_spef -corner $scene $build/5_4_eco.spef
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-  set restored 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      error "setup repair added $name"
+# The worst slack over a cell's outputs, on the max or min side.
+proc output_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
-    if {[lmap iterm [$inst getITerms] {$iterm getNet}] ne [dict get $connections $name]} {
-      error "setup repair changed the connections of $name"
+  }
+  return $worst
+}
+
+proc is_register {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] in {CLK CLKN}} {
+      return 1
     }
-    set before [dict get $masters $name]
-    set after [[$inst getMaster] getName]
-    if {[footprint $before] ne [footprint $after]} {
-      set master [[ord::get_db] findMaster [footprint $before]_ASAP7_75t_[lindex [split $after _] end]]
-      if {$master eq "NULL"} {
-        set master [[ord::get_db] findMaster $before]
+  }
+  return 0
+}
+
+proc hold_candidate {pin} {
+  set cell [net_driver $pin]
+  for {set depth 0} {$depth < 8 && $cell ne ""} {incr depth} {
+    if {[string match clk* [get_full_name $cell]]} {
+      return ""
+    }
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|SL)$} $master] && [output_slack $cell max] >= 30.0} {
+      return $cell
+    }
+    if {[is_register $cell]} {
+      return ""
+    }
+    set worst ""
+    set worst_slack 1e9
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set slack [get_property $input slack_min]
+      if {$slack ne "" && $slack < $worst_slack} {
+        set worst $input
+        set worst_slack $slack
       }
-      puts "  $name: $after back to [$master getName]"
-      $inst swapMaster $master
-      incr restored
+    }
+    if {$worst eq ""} {
+      return ""
+    }
+    set cell [net_driver $worst]
+  }
+  return ""
+}
+
+# The endpoints are the input pins of every register and macro, whose slack of one side is
+# under the margin. The clock pins are left out.
+proc endpoints_under {side margin} {
+  global block
+  set ends {}
+  set pins {}
+  dict for {name entry} [register_pins] {
+    lappend pins {*}[lindex $entry 0]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
     }
   }
-  puts "cells given their footprint back: $restored"
-  global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
-  report_corners "after setup swaps, swapped nets estimated"
+  foreach pin $pins {
+    if {[get_property $pin lib_pin_name] in {CLK CLKN clk}} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $margin} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+proc setup_path_cells {pin} {
+  set cells {}
+  set cell [net_driver $pin]
+  for {set depth 0} {$depth < 16 && $cell ne ""} {incr depth} {
+    if {[string match clk* [get_full_name $cell]]} {
+      break
+    }
+    lappend cells $cell
+    if {[is_register $cell]} {
+      break
+    }
+    set worst ""
+    set worst_slack 1e9
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set slack [get_property $input slack_max]
+      if {$slack ne "" && $slack < $worst_slack} {
+        set worst $input
+        set worst_slack $slack
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set cell [net_driver $worst]
+  }
+  return $cells
+}
+
+set setup_swaps 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set ends [endpoints_under max 5.0]
+  set cells {}
+  foreach endpoint $ends {
+    foreach cell [setup_path_cells $endpoint] {
+      set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      if {[regexp {_ASAP7_75t_(L|R)$} $master] && [output_slack $cell min] >= 10.0} {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  set swapped 0
+  dict for {name cell} $cells {
+    incr swapped [swap_step [sta::sta_to_db_inst $cell] faster]
+  }
+  puts "setup swaps pass $pass: [llength $ends] endpoints under 5 ps, $swapped cells on their paths swapped"
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+report_corners "after setup swaps"
+
+set hold_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers {}
+  set ends [endpoints_under min 2.0]
+  foreach endpoint $ends {
+    set cell [hold_candidate $endpoint]
+    if {$cell eq ""} {
+      puts "  no cell to slow down before [get_full_name $endpoint]"
+    } else {
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set swapped 0
+  dict for {name cell} $drivers {
+    incr swapped [swap_step [sta::sta_to_db_inst $cell] slower]
+  }
+  puts "hold swaps pass $pass: [llength $ends] endpoints under 2 ps, $swapped cells on their paths swapped"
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+report_corners "after hold swaps"
+
+# SLEW SWAPS
+# A net over the slew limit gets its driver one threshold step faster, and so stronger,
+# where every path through the driver keeps 10 ps of hold slack.
+set slew_swaps 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  tee -variable slew_report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    set driver [net_driver [get_pins -quiet $pin]]
+    if {$driver eq ""} {
+      puts "  no driver found for $pin"
+    } else {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set swapped 0
+  dict for {name driver} $drivers {
+    if {[output_slack $driver min] >= 10.0} {
+      incr swapped [swap_step [sta::sta_to_db_inst $driver] faster]
+    }
+  }
+  puts "slew swaps pass $pass: [dict size $drivers] drivers over the limit, $swapped swapped"
+  incr slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "threshold swaps for setup: $setup_swaps, for hold: $hold_swaps, for slew: $slew_swaps"
+report_corners "after hold and slew swaps"
+report_check_types -max_slew -max_capacitance -violators
+
+# Every threshold swap keeps the wires, so a net without them is a fault of this stage.
+if {![design_is_routed -verbose]} {
+  error "a net lost its wires in the ECO stage"
 }
 
 # FILL
