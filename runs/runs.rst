@@ -28,6 +28,7 @@ r15    top    DR pass 2 (cut)     -21.2      -1,783      +0.9       0         n/
 r16    tile   grid ECO, GDS       +4.6       0           +2.3       0         0      9,802        4fcba48    r16_tile_grid_eco.rst
 r17    tile   rebuilt, GDS        +4.6       0           +2.3       0         0      9,802        9ef7fdc    r17_tile_rebuild.rst
 r18    top    routed, GDS         +5.6       0           -6.6       0         0      148,266      9ef7fdc    r18_top_read_port.rst
+r19    top    ECO again, GDS      met        0           -1.4       0         0      148,266      dbbd650    r19_top_swap_eco.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -49,4 +50,5 @@ figures are sign-off's, on the routed tile of ``r13`` with the grid ECO.
 The ``r15`` figures are the global-route estimates after hold repair; its
 detailed routing was cut by a stop of the build machine. ``r17`` rebuilt the tile of ``r16`` in an empty build folder at the same
 thread counts, with the same figures at every stage and at sign-off. The ``r18`` figures are a partial sign-off run's, on a database in which the
-ECO stage had left 179 nets without detailed wires. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+ECO stage had left 179 nets without detailed wires. The ``r19`` figures are a partial sign-off run's on the routed top of ``r18``
+with the ECO stage of ``dbbd650``. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

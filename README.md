@@ -12,79 +12,81 @@ the calibration loop, the SECDED steering-weight store and the APB4 port
 
 ![Routed tile](doc/images/dbf_tile_routed.png)
 
-The routed tile (run `r13`): spine edge west, element inputs east, the
+The routed tile (run `r13`, rebuilt as `r17`): spine edge west, element inputs east, the
 history RAM in the north-east corner, the two weight RAMs west of the
 transmit-bus band on the centre line, and the reorder and coefficient RAMs
 east of it, each memory under its own dense M5 straps.
 
 ![Routed top](doc/images/dbf_top_routed.png)
 
-The routed top (run `r12`): the west column (tiles 0 to 3, MY) and the east
+The routed top (run `r19`): the west column (tiles 0 to 3, MY) and the east
 column (tiles 4 to 7, R0) around the spine with the steering RAM, and the
 column-end strips at both ends. `make pictures` draws both from the routed
 databases.
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen** at commit `c19fbe8`.
+The design is **not signed off**. The tile is: `signoff run` gives
+**SIGNOFF PASS dbf_tile** (runs `r16` and `r17`). The top is routed to GDS;
+partial sign-off runs on it miss only hold, by 1.4 ps on one endpoint, and
+its full sign-off has not run on this layout. The RTL was frozen
+at `c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
+sign-off report (see RTL freeze).
 
-- **Tile.** Run `r13` is routed to GDS with its hand-off views, and meets
-  setup, hold and slew at every corner after extraction. Its full
-  `signoff run`, with `--record`, is OPEN: every check passes but `ir`, at
-  0.559% on VDD against 0.5%, on one row along the east edge above the
-  coefficient RAM.
-- **Top.** Run `r12` is routed to GDS without a marker, on the views of the
-  older tile of `r04`. Its full `signoff run` passed 23 checks, drc included
-  (on 375 of the die's 1,872 windows), and failed:
-  - `slack`: setup -44.4 ps at SS, hold -5.9 ps at FF;
-  - `electrical`: six pins over the slew limit;
-  - `ir`: 9.82% on VDD and 10.93% on VSS, against 2.5%;
-  - `structure` and `crossings`: entries that the configuration lacked, added
-    since and passing in partial runs on the same layout;
-  - `levels`: the top holds the tile of `r04`, whose sign-off report is
-    older than the RTL change of `c19fbe8`;
-  - `record`: no row for the top, written since by a partial run with
-    `--record`.
+- **Tile.** Run `r17` rebuilt the tile from an empty build folder at the
+  thread counts of `r13` and `r16` and repeated their figures at every stage.
+  Its full `signoff run` with `--record` passed all 28 checks and left
+  `runs/signoff.csv` unchanged. Setup +4.60 ps at SS and hold +2.28 ps at FF
+  after extraction, IR drop 0.422% on VDD and 0.442% on VSS against 0.5%.
+- **Top.** Run `r19` (RTL of `3c13377`, flow of `dbbd650`, tile of `r17`) is
+  routed to GDS with no marker. It is the routed top of `r18` with the ECO
+  stage run again after a fix. A partial sign-off run on it (`--only
+  slack,electrical,parasitics,routing,placement,structure`) gave:
+  - `slack`: setup met at every corner in both modes (+5.1 ps at SS in
+    `func`); hold -1.4 ps at FF on 1 of 17,912 endpoints, the steering RAM's
+    `ce_in`;
+  - `electrical`, `parasitics`, `placement`, `structure`, `routing`: met.
 
-  After extraction the clock arrivals spread from 568 to 683 ps at SS, while
-  the tree was balanced on estimates, and the grid above M7 is too thin for
-  the die's 0.51 W.
+  On `r18`, partial runs gave `ir` 2.04% on VDD and 1.87% on VSS against
+  2.5% (met) and `levels` met. Threshold swaps change neither the grid nor
+  the placement, but `ir` has not run on `r19`. No full `signoff run` has
+  finished on the top since `r12`: the one started on `r18` was stopped when
+  its `parasitics` check found 179 nets that the ECO stage had left without
+  detailed wires. The stage now makes its own threshold swaps and never
+  starts the router (`runs/r19_top_swap_eco.rst`).
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`). Sign-off figures come from the full runs on the RTL and
-flow of commit `6309685`, the tile's with the pending list of this README's
-commit and the top's with the configuration of `6309685`. CI on commit
-`ee685a5` passed in a fresh clone (see Open for its time).
+in `runs/runs.rst`).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | +2.0 ps (r13) | flow |
-| clk, top, after placement, SS | WNS >= -47 ps | -14.3 ps, TNS -58.9 ps | r12 |
-| setup, tile, extracted, SS | >= 0 | +4.6 ps | sign-off, r13 |
-| hold, tile, extracted, every corner | >= 0 | +2.3 ps at FF | sign-off, r13 |
-| slew, tile | 320 ps | met | sign-off, r13 |
-| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r13 |
-| static IR drop, tile | 0.5% | 0.559% on VDD, VSS met | sign-off, r13 |
-| setup, top, extracted, SS | >= 0 | -44.4 ps, 290 endpoints | sign-off, r12 |
-| hold, top, extracted, FF | >= 0 | -5.9 ps, 13 endpoints | sign-off, r12 |
-| slew, top | 320 ps | 6 pins over, worst 349 ps | sign-off, r12 |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers | r12 |
-| static IR drop, top | 2.5% | 9.82% VDD, 10.93% VSS | sign-off, r12 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips up to 38.4 ps off at SS, beam 11.6 ps | r12, extracted |
+| clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | +2.0 ps | r13 |
+| clk, top, after placement, SS | WNS >= -47 ps | +0.1 ps | r18, flow SDC |
+| setup, tile, extracted, SS | >= 0 | +4.6 ps | sign-off, r17 |
+| hold, tile, extracted, every corner | >= 0 | +2.3 ps at FF | sign-off, r17 |
+| slew, tile | 320 ps | met | sign-off, r17 |
+| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r17 |
+| static IR drop, tile | 0.5% | 0.422% VDD, 0.442% VSS | sign-off, r17 |
+| setup, top, extracted, SS | >= 0 | +5.1 ps | partial sign-off, r19 |
+| hold, top, extracted, FF | >= 0 | -1.4 ps, 1 endpoint | partial sign-off, r19 |
+| slew, top | 320 ps | met | partial sign-off, r19 |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` met | r18; partial sign-off, r19 |
+| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | partial sign-off, r18 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips within 2.1 ps of the mean at SS, beam 0.5 ps | r18, final stage's extraction |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, and the r12 netlist |
-| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r12 and r13 netlists |
-| tile outline and start utilization | 1.6:1, 52% | 165.19 x 103.14 um core (1.602), 52.0% | `check-targets`, r13 |
-| channels between tiles | at most 10 um | 5.98 to 6.03 um | `check-targets`, r12 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r12 |
-| SLVT share | at most 28% per level | tile 10.6%, top 13.9% of cells | `check-targets`, r13 and r12 |
-| tile size | planned 27,000 cells | 45,909 synthesized | r13 |
-| spine size | planned 18,000 cells | 53,666 synthesized | r09 |
-| RTL coverage, both levels | 90% lines and branches | pass; top 100% | sign-off, r12 and r13 |
-| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off, r13 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r12 |
-| sign-off, both levels | SIGNOFF PASS | tile OPEN (ir); top FAIL | full runs, r13 and r12 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench on `3c13377`, and the r19 netlist |
+| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r17 and r19 netlists |
+| tile outline and start utilization | 1.6:1, 52% | 165.19 x 103.14 um core (1.602), 52.0% | `check-targets`, r17 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r19 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r19 |
+| SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r19 |
+| tile size | planned 27,000 cells | 45,906 synthesized | r17 |
+| spine size | planned 18,000 cells | 54,377 synthesized | r18 |
+| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17; top on `3c13377` |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off, r17 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `--only ...,mutants` on `3c13377` |
+| sign-off, both levels | SIGNOFF PASS | tile PASS; top not run in full since r12 | r17; r19 partial |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -92,10 +94,19 @@ Most top figures after the tree use the flow SDC. That SDC differs from
 ## RTL freeze
 
 The RTL was frozen at `c19fbe8`, after the first full pass through both
-levels. The last change gave each weighting partial product a copy of its
-own of the weight register (run `r13`). From here on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit and
-its run record.
+levels. From there on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit and its run record.
+
+Changes after freeze:
+
+- `3c13377`: the read port of `K` and `R` in the correction block is
+  registered, and a read of either waits one more `clk` cycle in the register
+  file. Reason: the worst setup path of `r12` at sign-off (-44.4 ps at SS)
+  ran from a gain register through the 32-to-1 read mux to the register
+  file's read data at the north end of the spine, and the ECO stage left it
+  at -35.6 ps. Run `r18` records the effect: the path has left the list,
+  and setup after placement went from -11.2 ps (`r15`) to +0.1 ps. The tile
+  RTL is unchanged.
 
 ## Closed and open
 
@@ -104,53 +115,48 @@ Closed:
 - Specification, interface description, design-review table and budget
   record (`doc/`).
 - Bit-accurate reference model with self-checks (`model/`).
-- RTL of both levels at full size (`rtl/`), frozen.
+- RTL of both levels at full size (`rtl/`), frozen, one change after freeze.
 - Testbenches of both levels (`tb/`). `signoff run --only
-  lock,design,bench,coverage,mutants` passes at both levels, and coverage is
-  in CI. The surviving mutants are listed below.
-- The tile's back end to GDS and views, one corner a session, with an ECO
-  stage (`5_4_eco`) that repairs only the kind of miss it finds and keeps
-  every wire when threshold swaps suffice. Run `r13` meets timing and slew
-  without it.
+  lock,design,bench,coverage,mutants` passes at both levels (the top's on
+  `3c13377`), and coverage is in CI. The surviving mutants are listed below.
+- The tile, signed off: **SIGNOFF PASS dbf_tile** on run `r17`, its back
+  end to GDS and views, one corner a session, with an ECO stage (`5_4_eco`)
+  and a grid ECO stage (`5_5_grid_eco`). The flow repeats its figures from
+  an empty build folder at fixed thread counts.
 - The top's back end to GDS on the tile's views: port buffers, a clock tree
-  balanced to the tile's insertion, bump sources, routing with no marker,
-  fill with every threshold voltage, and the GDS merged with the tile's.
-- Full `signoff run` at both levels in `func` and `shift`, every miss in
-  `signoff/pending` with its figure.
+  balanced to the tile's insertion, a grid above M7 on the tiles' pins and
+  the bump grid, routing with no marker, an ECO stage that balances the tree
+  on extracted wires and repairs setup by threshold swaps, fill with every
+  threshold voltage, and the GDS merged with the tile's.
 - Own checks, each seen to fail on a bad input:
-  - a four-state reset run at each level;
-  - the scan shift through the tile's four chains on its final database;
-  - the scan shift through the top's twelve chains, 59,671 flops and 24
-    lockup latches, on the routed top of run `r12`;
+  - a four-state reset run at each level (top on `3c13377`);
+  - the scan shift through the tile's four chains on its final database
+    (`r17`: 4 chains, 6,602 flops);
+  - the scan shift through the top's twelve chains, 60,339 flops and 24
+    lockup latches, on the routed top of run `r18`;
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile, on the final netlists
     of `r12` and `r04` in all eight placements (`doc/budget.rst`);
   - the plan's targets that `signoff` does not measure (`check-targets`); on
-    `r13` and `r12` it passes every target but the two IR-drop shares,
-    which fail as in sign-off.
+    `r17` and `r19` it passes every target, the top's IR-drop share taken
+    from the partial sign-off run of `r18`.
 - `make signoff` runs every level to GDS, both sign-off runs and the own
   checks.
 
 Open (also in `signoff/pending`):
 
-- **Top clock balance.** The tree's delay chains were set with placement
-  estimates and checked at global route, where every group stood within
-  14 ps of the mean. After extraction the strips are up to 38 ps off and the
-  registers spread over 115 ps, which gives the -44.4 ps setup miss. The
-  chains need a second balance on extracted wires.
-- **Top IR drop.** Spine cells far from the tiles drop 6.5% on VDD, so the
-  grid above M7 needs wider or denser M8 and M9 straps, or more bumps.
-- **Top on the final tile.** The top of `r12` uses the views of `r04`. The
-  tile of `r13` has a clock insertion 19 ps shorter at SS, so the top must be
-  rebuilt and balanced on its views. A first rebuild on them (run `r14`)
-  stopped at detailed placement. There the port-buffer check found that
-  `repair_design` had split the `scan_en` port net over four buffers
-  (`wire1283` and three `fanout` buffers), leaving no buffer of its own.
-- **Tile IR drop.** 0.559% on one row along the east edge above the
-  coefficient RAM, where the hold buffers of the element inputs sit.
-- **Flat timing** on the tile of `r13`, and the rebudget. Before it, setup
-  misses only on the tiles' scan inputs in `func` and hold by at most
-  10.7 ps on element inputs.
+- **Top sign-off in full.** No full `signoff run` has finished on the top
+  since `r12`. The next one runs on the database of `r19`, with `--record`;
+  `drc`, `lvs`, `ir`, `equiv`, `gatesim`, `power` and the rest have not run
+  on it.
+- **Top hold.** -1.4 ps at FF on the steering RAM's `ce_in`. In its own
+  view the ECO stage's hold swaps found no cell to slow on 166 element-input
+  paths. A hold buffer needs an ECO route, which the top's flow does not
+  have yet.
+- **Flat timing** on the tile of `r17` and the top of `r18`, and the
+  rebudget. The budget record holds the figures of `r12` with the tile of
+  `r04`: setup misses only on the tiles' scan inputs in `func`, and hold by
+  at most 10.7 ps on element inputs.
 - **Surviving mutants.** Tile 104 and 110 and top 0, 90, 105 and 109 change
   nothing at the ports that the benches can see. Each was shown equivalent
   in a scratch proof (a miter of the original and mutated module, proved
