@@ -109,47 +109,48 @@ column, with the column ends). The tile budget is then moved once, by group,
 toward the side that has slack, and the one resulting set closes both levels.
 
 The "before" figures come from ``make flat-timing`` on the routed top of run
-``r12`` (its final netlist and extracted SPEF) with the routed tile of ``r04``
-in every placement, setup at SS and hold at FF in ``func``. The full table is
-written to ``build/flat_timing/flat_timing.txt``. The same script on the top
-at global route, with its wires estimated, gave setup -66.2 ps and hold
--9.4 ps at worst, on the same groups.
+``r19`` (its final netlist and extracted SPEF) with the routed tile of
+``r17`` in every placement, setup at SS and hold at FF in ``func``. The full
+table is written to ``build/flat_timing/flat_timing.txt``. The figures of
+the first flat run, on ``r12`` with the tile of ``r04``, are kept in this
+document's history.
 
 =========  ===========  ============================  ========================
 tile       placement    worst port slack before       worst port slack after
 =========  ===========  ============================  ========================
-u_tile0    west, MY     setup -56.7, hold -3.4        not yet measured
-u_tile1    west, MY     setup -85.9, hold -10.7       not yet measured
-u_tile2    west, MY     setup -33.1, hold -4.1        not yet measured
-u_tile3    west, MY     setup -28.3, hold -2.2        not yet measured
-u_tile4    east, R0     setup 21.0, hold 2.2          not yet measured
-u_tile5    east, R0     setup -24.6, hold -7.7        not yet measured
-u_tile6    east, R0     setup -36.6, hold -3.8        not yet measured
-u_tile7    east, R0     setup 19.9, hold -5.1         not yet measured
+u_tile0    west, MY     setup 29.8, hold -2.5         not yet measured
+u_tile1    west, MY     setup -20.3, hold 0.9         not yet measured
+u_tile2    west, MY     setup -26.9, hold 3.2         not yet measured
+u_tile3    west, MY     setup 64.9, hold 5.3          not yet measured
+u_tile4    east, R0     setup 31.0, hold -3.1         not yet measured
+u_tile5    east, R0     setup -42.0, hold 0.5         not yet measured
+u_tile6    east, R0     setup -36.0, hold 2.8         not yet measured
+u_tile7    east, R0     setup 61.1, hold 4.6          not yet measured
 =========  ===========  ============================  ========================
 
 By group, over the eight placements:
 
-==================  ================  ===============  =====================================
+==================  ================  ===============  ==============================================
 group               worst setup       worst hold       where
-==================  ================  ===============  =====================================
-reset and scan      -85.9             +24.5            all but ``u_tile4`` and ``u_tile7``
-elements            +172.6            -10.7            every tile but ``u_tile4``, worst ``u_tile1``
-transmit bus out    +496.6            -3.4             ``u_tile0`` into the west north strip
-tone and settings   +38.1             +57.9            south tiles
-scan outputs        +171.5            +15.0
-partial sums        +468.0            +20.2
-correlator, errors  +381.1            +15.0
-write port          +207.6            +46.7
-transmit bus in     +496.6            +15.4
-column ends in      +112.2            +26.0            both strips
-column ends out     +280.2            +32.8
-==================  ================  ===============  =====================================
+==================  ================  ===============  ==============================================
+reset and scan      -42.0             +28.6            ``u_tile1``, ``u_tile2``, ``u_tile5``, ``u_tile6``
+elements            +187.3            -3.1             ``u_tile0`` and ``u_tile4``
+transmit bus out    +519.2            +30.7
+tone and settings   +104.7            +37.6
+scan outputs        +184.0            +21.2
+partial sums        +445.2            +18.7
+correlator, errors  +267.5            +17.5
+write port          +251.8            +56.5
+transmit bus in     +502.8            +25.4
+column ends in      +104.6            +28.4            both strips
+column ends out     +249.6            +26.2            both strips
+==================  ================  ===============  ==============================================
 
-Setup misses only on the scan inputs. Every miss ends on the SI pin of a
-tile chain's first flop, which ``func`` still times in one ``clk`` period
-with ``scan_en`` held at 0, while the shift path itself has the 10 ns shift
-period. Hold misses by at most 10.7 ps on the element inputs, and by 3.4 ps
-on the transmit bus out of ``u_tile0``. Inside each tile, flat timing gives
-the tile's own -9.5 ps setup and -17.1 ps hold of ``r04``. The tile of
-``r13`` meets both on its own, and flat timing has not been run with it.
+Setup misses only in the reset and scan group, in four placements. The
+worst, in ``u_tile5``, ends on the SI pin of a tile chain's first flop,
+which ``func`` still times in one ``clk`` period with ``scan_en`` held at 0,
+while the shift path itself has the 10 ns shift period; the other three
+were not traced one by one. Hold misses by at most 3.1 ps, on the element inputs of the north
+tiles ``u_tile0`` and ``u_tile4``. Inside each tile, flat timing gives setup
++8.8 to +9.4 ps (the filter's tap products), and in the spine +5.1 ps setup
+and -1.4 ps hold (the steering RAM's ``ce_in``), as the levels' own runs do.

@@ -136,7 +136,7 @@ Closed:
     lockup latches, on the routed top of run `r18`;
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile, on the final netlists
-    of `r12` and `r04` in all eight placements (`doc/budget.rst`);
+    of `r19` and `r17` in all eight placements (`doc/budget.rst`);
   - the plan's targets that `signoff` does not measure (`check-targets`); on
     `r17` and `r19` it passes every target, the top's IR-drop share taken
     from the partial sign-off run of `r18`.
@@ -153,10 +153,11 @@ Open (also in `signoff/pending`):
   view the ECO stage's hold swaps found no cell to slow on 166 element-input
   paths. A hold buffer needs an ECO route, which the top's flow does not
   have yet.
-- **Flat timing** on the tile of `r17` and the top of `r18`, and the
-  rebudget. The budget record holds the figures of `r12` with the tile of
-  `r04`: setup misses only on the tiles' scan inputs in `func`, and hold by
-  at most 10.7 ps on element inputs.
+- **Rebudget.** Flat timing on `r19` with the tile of `r17` (the budget
+  record's "before" column) misses setup only in the tiles' reset and scan
+  group, worst -42.0 ps in `u_tile5` on a chain's first SI in `func`, and
+  hold by at most 3.1 ps on element inputs of `u_tile0` and `u_tile4`. The
+  rebudget itself is not done.
 - **Surviving mutants.** Tile 104 and 110 and top 0, 90, 105 and 109 change
   nothing at the ports that the benches can see. Each was shown equivalent
   in a scratch proof (a miter of the original and mutated module, proved
