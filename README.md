@@ -56,7 +56,10 @@ sign-off report (see RTL freeze).
   starts the router (`runs/r19_top_swap_eco.rst`).
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`).
+in `runs/runs.rst`): the tile's from `r17` on commit `9ef7fdc`, the top's from
+`r18` and `r19` on commits `9ef7fdc` and `dbbd650`. CI last ran in full on
+commit `ee685a5`; on `3c13377` its function and top-synthesis steps were run
+one by one (`function-top`, `check-fourstate`, `early-top`) and passed.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
