@@ -350,12 +350,16 @@ report_corners "after useful skew"
 # saves that every net still has its wires.
 #
 # A miss is followed back from its endpoint through the input with the worst slack of its
-# kind, past cells that cannot take the step, and stops at a register or a clock buffer.
-# Setup: every cell on that path that can get faster does, where every path through its
-# outputs keeps 10 ps of hold slack. Hold: the first cell that can get slower does, where
-# every path through its outputs keeps 30 ps of setup slack. On the routed top of run r18 the
-# hold misses were shift paths through R hold buffers to the next flop's SI, a macro input
-# and an element input, by at most 6.6 ps at FF.
+# kind, past cells that cannot take the step, for at most 16 cells, and stops at a register
+# or a clock buffer. Setup: every cell on that path that can get faster does, where every
+# path through its outputs keeps 10 ps of hold slack. Hold: the first cell that can get
+# slower does, where every path through its outputs keeps 30 ps of setup slack; the
+# launching register counts too, where its own data inputs also keep 30 ps of setup slack
+# and 5 ps of hold slack, since a slower register has other setup and hold times. On the routed top of run r18 the hold
+# misses were shift paths through R hold buffers to the next flop's SI, a macro input and an
+# element input, by at most 6.6 ps at FF. The one miss left by run r19, the steering RAM's
+# ce_in, lies behind seven R hold buffers and an R inverter, and so nine cells back, at its
+# LVT launching register.
 proc net_driver {pin} {
   if {$pin eq "" || $pin eq "NULL"} {
     return ""
@@ -387,6 +391,21 @@ proc output_slack {cell side} {
   return $worst
 }
 
+# The worst slack over a cell's data inputs, the clock pins left out.
+proc input_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] in {CLK CLKN}} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc is_register {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
     if {[get_property $pin lib_pin_name] in {CLK CLKN}} {
@@ -398,15 +417,17 @@ proc is_register {cell} {
 
 proc hold_candidate {pin} {
   set cell [net_driver $pin]
-  for {set depth 0} {$depth < 8 && $cell ne ""} {incr depth} {
+  for {set depth 0} {$depth < 16 && $cell ne ""} {incr depth} {
     if {[string match clk* [get_full_name $cell]]} {
       return ""
     }
     set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
-    if {[regexp {_ASAP7_75t_(L|SL)$} $master] && [output_slack $cell max] >= 30.0} {
+    set register [is_register $cell]
+    if {[regexp {_ASAP7_75t_(L|SL)$} $master] && [output_slack $cell max] >= 30.0
+        && (!$register || ([input_slack $cell max] >= 30.0 && [input_slack $cell min] >= 5.0))} {
       return $cell
     }
-    if {[is_register $cell]} {
+    if {$register} {
       return ""
     }
     set worst ""
