@@ -23,7 +23,7 @@ TOP_OPENROAD = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUI
   TILE_ABSTRACT=$(TILE_ABSTRACT) QT_QPA_PLATFORM=offscreen \
   $(TIMED) openroad -no_init -no_splash -exit
 
-.PHONY: top-views top-stub top-synth top-floorplan top-place top-cts top-route top-fill top-eco top-final top-gds TOP_FORCE
+.PHONY: top-views top-stub top-synth top-floorplan top-place top-cts top-route top-fill top-eco top-final top-arrivals top-gds TOP_FORCE
 
 TOP_FORCE:
 
@@ -136,6 +136,11 @@ top-fill: $(TOP_BUILD)/5_3_fill.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 
 top-final: $(TOP_BUILD)/6_final.odb
+
+# The clock arrivals of the final top at SS, TT and FF.
+$(eval $(call top_stage,6_arrivals,arrivals,$(TOP_BUILD)/6_final.odb $(TOP_CORNERS),$(TOP_FLOW_SDC),txt))
+
+top-arrivals: $(TOP_BUILD)/6_arrivals.txt
 
 # GDS
 # The tile's cell comes from its own GDS, and the memories have no layout and stay empty.

@@ -11,7 +11,7 @@ flags=${SIGNOFF_FLAGS:-}
 steps=(
   "make tile-gds tile-views"
   "signoff run signoff/dbf_tile.toml -j $cores --out build/signoff/dbf_tile $flags"
-  "make top-gds"
+  "make top-gds top-arrivals"
   "signoff run signoff/dbf_top.toml -j $cores --out build/signoff/dbf_top $flags"
   "make check-fourstate"
   "make check-scan-tile"
