@@ -20,13 +20,14 @@ Levels
 =================  ===========  ====================  ==============  ======
 level              module       instances             cells           macros
 =================  ===========  ====================  ==============  ======
-tile (hardened)    dbf_tile     u_tile0 to u_tile7    46,257 synth    5
-top (spine, ends)  dbf_top      1                     54,468 synth    1
-total                                                 about 425,000   41
+tile (hardened)    dbf_tile     u_tile0 to u_tile7    45,906 synth    5
+top (spine, ends)  dbf_top      1                     54,377 synth    1
+total                                                 about 422,000   41
 =================  ===========  ====================  ==============  ======
 
-The counts are those of the synthesis at ``TAPS = 6`` (runs ``r02`` and
-``r05``). They replace the first estimate of 27,000 cells a tile and 18,000
+The counts are those of the synthesis at ``TAPS = 6`` of the frozen RTL (runs
+``r17`` and ``r18``; the first at this ``TAPS``, runs ``r02`` and ``r05``, gave
+46,257 and 54,468). They replace the first estimate of 27,000 cells a tile and 18,000
 for the spine, which the design exceeds by 1.7 and 3.0 times. A generic
 Yosys count of the spine puts 30,528 of its 45,587 generic cells in the
 correction filter (two 27x24 multipliers, the 32-element result buffer and

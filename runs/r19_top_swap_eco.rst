@@ -91,5 +91,16 @@ share read from the partial sign-off run of ``r18``. ``make pictures`` drew
 on ``r18``'s database (12 chains, 60,339 flops, 24 lockup latches); the
 swaps of ``r19`` change no connection.
 
-Not run on ``r19``: the full sign-off, and with it ``drc``, ``lvs``, ``ir``,
-``power``, ``equiv``, ``gatesim`` and ``record``.
+Full sign-off
+-------------
+
+``signoff run signoff/dbf_top.toml -j 8 --record`` on the same database, beside
+the ECO stage and the sign-off of ``r20`` (6,353 s, ``drc`` the last to end):
+**SIGNOFF OPEN dbf_top**, 28 checks passed, only ``slack`` open, on its
+pending row (hold -1.4 ps at FF on the steering RAM's ``ce_in``, as above).
+Among the checks that had not run on ``r19`` before: ``lvs`` (7 of 7),
+``ir`` (2 of 2), ``equiv`` (6 of 6, with ``scan_en`` and ``test_mode`` at
+0), ``gatesim`` (16 of 16), ``power`` (516.08 mW), ``drc`` (3 of 3, on 375
+of the die's 1,872 windows; 356,464 markers in the 17 rules that the tool
+does not judge) and ``levels`` passed. Its figures went to
+``runs/signoff.csv`` and were replaced by those of ``r20``.

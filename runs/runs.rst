@@ -29,6 +29,7 @@ r16    tile   grid ECO, GDS       +4.6       0           +2.3       0         0 
 r17    tile   rebuilt, GDS        +4.6       0           +2.3       0         0      9,802        9ef7fdc    r17_tile_rebuild.rst
 r18    top    routed, GDS         +5.6       0           -6.6       0         0      148,266      9ef7fdc    r18_top_read_port.rst
 r19    top    ECO again, GDS      met        0           -1.4       0         0      148,266      dbbd650    r19_top_swap_eco.rst
+r20    top    ECO again, GDS      +5.1       0           +0.03      0         0      148,266      2ef86bc    r20_top_hold_walk.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -51,4 +52,6 @@ The ``r15`` figures are the global-route estimates after hold repair; its
 detailed routing was cut by a stop of the build machine. ``r17`` rebuilt the tile of ``r16`` in an empty build folder at the same
 thread counts, with the same figures at every stage and at sign-off. The ``r18`` figures are a partial sign-off run's, on a database in which the
 ECO stage had left 179 nets without detailed wires. The ``r19`` figures are a partial sign-off run's on the routed top of ``r18``
-with the ECO stage of ``dbbd650``. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+with the ECO stage of ``dbbd650``; its later full run gave SIGNOFF OPEN with
+only that hold miss. The ``r20`` figures are its full sign-off run's
+(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

@@ -12,8 +12,23 @@ dbf_tile,setup_slack_ns,0.004597
 dbf_tile,synth_cells,45901
 dbf_tile,timed_endpoints,27666
 dbf_tile,wire_length_um,233839
-dbf_top,hold_slack_ns,-0.005922
+dbf_top,bench_beam_frames_checked,83
+dbf_top,bench_beam_interval_cycles,4
+dbf_top,bench_cycles,21923
+dbf_top,bench_loop_drift_rounds,132
+dbf_top,bench_loop_rounds,12
+dbf_top,bench_tx_east_latency_cycles,10
+dbf_top,bench_tx_west_latency_cycles,10
+dbf_top,cell_area_um2,8249.9
+dbf_top,core_area_um2,179349
+dbf_top,die_area_um2,181277
+dbf_top,excepted_endpoints,340
+dbf_top,exceptions,16
+dbf_top,hold_slack_ns,3.1e-05
+dbf_top,max_delays_ns,0.943
 dbf_top,period_ns,0.943
-dbf_top,power_mw,513.852
-dbf_top,setup_slack_ns,-0.0444
-dbf_top,synth_cells,53657
+dbf_top,power_mw,516.076
+dbf_top,setup_slack_ns,0.005139
+dbf_top,synth_cells,54368
+dbf_top,timed_endpoints,36430
+dbf_top,wire_length_um,531508

@@ -19,18 +19,20 @@ east of it, each memory under its own dense M5 straps.
 
 ![Routed top](doc/images/dbf_top_routed.png)
 
-The routed top (run `r19`): the west column (tiles 0 to 3, MY) and the east
+The routed top (run `r20`; the picture is the same as that of `r19`): the west column (tiles 0 to 3, MY) and the east
 column (tiles 4 to 7, R0) around the spine with the steering RAM, and the
 column-end strips at both ends. `make pictures` draws both from the routed
 databases.
 
 ## Status
 
-The design is **not signed off**. The tile is: `signoff run` gives
-**SIGNOFF PASS dbf_tile** (runs `r16` and `r17`). The top is routed to GDS;
-partial sign-off runs on it miss only hold, by 1.4 ps on one endpoint, and
-its full sign-off has not run on this layout. The RTL was frozen
-at `c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
+Both levels pass their sign-off: `signoff run` gives **SIGNOFF PASS
+dbf_tile** (runs `r16` and `r17`) and **SIGNOFF PASS dbf_top** (run `r20`),
+each in `func` and `shift` at SS, TT and FF. The release bars (`signoff run
+--release`) have not been run, and `signoff/pending` still holds the two
+cell-count rows. The top's hold margin at FF is +0.03 ps, on element inputs
+that the rebudget has yet to move (see Open). The RTL was frozen at
+`c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
 sign-off report (see RTL freeze).
 
 - **Tile.** Run `r17` rebuilt the tile from an empty build folder at the
@@ -38,28 +40,23 @@ sign-off report (see RTL freeze).
   Its full `signoff run` with `--record` passed all 28 checks and left
   `runs/signoff.csv` unchanged. Setup +4.60 ps at SS and hold +2.28 ps at FF
   after extraction, IR drop 0.422% on VDD and 0.442% on VSS against 0.5%.
-- **Top.** Run `r19` (RTL of `3c13377`, flow of `dbbd650`, tile of `r17`) is
-  routed to GDS with no marker. It is the routed top of `r18` with the ECO
-  stage run again after a fix. A partial sign-off run on it (`--only
-  slack,electrical,parasitics,routing,placement,structure`) gave:
-  - `slack`: setup met at every corner in both modes (+5.1 ps at SS in
-    `func`); hold -1.4 ps at FF on 1 of 17,912 endpoints, the steering RAM's
-    `ce_in`;
-  - `electrical`, `parasitics`, `placement`, `structure`, `routing`: met.
-
-  On `r18`, partial runs gave `ir` 2.04% on VDD and 1.87% on VSS against
-  2.5% (met) and `levels` met. Threshold swaps change neither the grid nor
-  the placement, but `ir` has not run on `r19`. No full `signoff run` has
-  finished on the top since `r12`: the one started on `r18` was stopped when
-  its `parasitics` check found 179 nets that the ECO stage had left without
-  detailed wires. The stage now makes its own threshold swaps and never
-  starts the router (`runs/r19_top_swap_eco.rst`).
+- **Top.** Run `r20` (RTL of `3c13377`, tile of `r17`) is the routed top of
+  `r18` with the ECO stage of `2ef86bc` run again: its hold walk now reaches
+  the launching register, and slowed the one miss of `r19` (the steering
+  RAM's `ce_in`, -1.4 ps) to a pass. Its full `signoff run` with `--record`
+  passed all 29 checks: setup +5.1 ps at SS, hold +0.03 ps at FF, IR drop
+  2.04% on VDD and 1.87% on VSS against 2.5%, 0 routing violations, 0 judged
+  DRC markers on 375 of 1,872 windows, `lvs`, `equiv`, `gatesim` and `power`
+  (516.08 mW) met (`runs/r20_top_hold_walk.rst`). The full run on `r19`
+  before it gave SIGNOFF OPEN with only that hold miss open.
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`): the tile's from `r17` on commit `9ef7fdc`, the top's from
-`r18` and `r19` on commits `9ef7fdc` and `dbbd650`. CI last ran in full on
-commit `ee685a5`; on `3c13377` its function and top-synthesis steps were run
-one by one (`function-top`, `check-fourstate`, `early-top`) and passed.
+in `runs/runs.rst`): the tile's from `r17` on commit `9ef7fdc`, the top's
+from `r20`, whose database comes from the flow of `2ef86bc` and whose
+sign-off ran on `445f800` with the hold row taken off the pending list (the
+commit that records the run). CI ran in full on the landing of `a8fd819`
+and passed in 943 s; the commits after it change only the top's ECO stage,
+a new report stage, the run records and the docs.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -70,26 +67,26 @@ one by one (`function-top`, `check-fourstate`, `early-top`) and passed.
 | slew, tile | 320 ps | met | sign-off, r17 |
 | routing, tile | no overflow, no marker | 0 overflow, 0 markers | r17 |
 | static IR drop, tile | 0.5% | 0.422% VDD, 0.442% VSS | sign-off, r17 |
-| setup, top, extracted, SS | >= 0 | +5.1 ps | partial sign-off, r19 |
-| hold, top, extracted, FF | >= 0 | -1.4 ps, 1 endpoint | partial sign-off, r19 |
-| slew, top | 320 ps | met | partial sign-off, r19 |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` met | r18; partial sign-off, r19 |
-| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | partial sign-off, r18 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips within 2.1 ps of the mean at SS, beam 0.5 ps | r18, final stage's extraction |
+| setup, top, extracted, SS | >= 0 | +5.1 ps | sign-off, r20 |
+| hold, top, extracted, every corner | >= 0 | +0.03 ps at FF, +8.5 ps at TT | sign-off, r20 |
+| slew, top | 320 ps | 316.4 ps worst, at SS | sign-off, r20 |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r18; sign-off, r20 |
+| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | sign-off, r20 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips 6.9 / 9.0 / 12.2 ps, beam 1.0 / 10.0 / 15.6 ps at SS / TT / FF (farthest register) | r20, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench on `3c13377`, and the r19 netlist |
-| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r17 and r19 netlists |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench on `3c13377`, and the r20 netlist |
+| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r17 and r20 netlists |
 | tile outline and start utilization | 1.6:1, 52% | 165.19 x 103.14 um core (1.602), 52.0% | `check-targets`, r17 |
-| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r19 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r19 |
-| SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r19 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r20 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r20 |
+| SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r20 |
 | tile size | planned 27,000 cells | 45,906 synthesized | r17 |
-| spine size | planned 18,000 cells | 54,377 synthesized | r18 |
-| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17; top on `3c13377` |
+| spine size | planned 18,000 cells | 54,377 synthesized (54,368 by sign-off's count) | r18 |
+| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off, r17 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `--only ...,mutants` on `3c13377` |
-| sign-off, both levels | SIGNOFF PASS | tile PASS; top not run in full since r12 | r17; r19 partial |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r20 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS | r17, r20 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -120,47 +117,50 @@ Closed:
 - Bit-accurate reference model with self-checks (`model/`).
 - RTL of both levels at full size (`rtl/`), frozen, one change after freeze.
 - Testbenches of both levels (`tb/`). `signoff run --only
-  lock,design,bench,coverage,mutants` passes at both levels (the top's on
-  `3c13377`), and coverage is in CI. The surviving mutants are listed below.
+  lock,design,bench,coverage,mutants` passes at both levels, as do the full
+  runs of `r17` and `r20`, and coverage is in CI. The surviving mutants are listed below.
 - The tile, signed off: **SIGNOFF PASS dbf_tile** on run `r17`, its back
   end to GDS and views, one corner a session, with an ECO stage (`5_4_eco`)
   and a grid ECO stage (`5_5_grid_eco`). The flow repeats its figures from
   an empty build folder at fixed thread counts.
-- The top's back end to GDS on the tile's views: port buffers, a clock tree
-  balanced to the tile's insertion, a grid above M7 on the tiles' pins and
-  the bump grid, routing with no marker, an ECO stage that balances the tree
-  on extracted wires and repairs setup by threshold swaps, fill with every
-  threshold voltage, and the GDS merged with the tile's.
+- The top, signed off: **SIGNOFF PASS dbf_top** on run `r20`, its back end
+  to GDS on the tile's views: port buffers, a clock tree balanced to the
+  tile's insertion, a grid above M7 on the tiles' pins and the bump grid,
+  routing with no marker, an ECO stage that balances the tree on extracted
+  wires and repairs setup, hold and slew by threshold swaps alone, fill with
+  every threshold voltage, the GDS merged with the tile's, and the clock
+  arrivals of the column-end and beam registers at SS, TT and FF
+  (`make top-arrivals`).
 - Own checks, each seen to fail on a bad input:
   - a four-state reset run at each level (top on `3c13377`);
   - the scan shift through the tile's four chains on its final database
     (`r17`: 4 chains, 6,602 flops);
   - the scan shift through the top's twelve chains, 60,339 flops and 24
-    lockup latches, on the routed top of run `r18`;
+    lockup latches, on the final database of run `r20`;
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile, on the final netlists
     of `r19` and `r17` in all eight placements (`doc/budget.rst`);
   - the plan's targets that `signoff` does not measure (`check-targets`); on
-    `r17` and `r19` it passes every target, the top's IR-drop share taken
-    from the partial sign-off run of `r18`.
+    `r17` and `r20` it passes every target, the top's IR-drop share taken
+    from the sign-off run of `r20`.
 - `make signoff` runs every level to GDS, both sign-off runs and the own
   checks.
 
-Open (also in `signoff/pending`):
+Open (the cell counts also in `signoff/pending`):
 
-- **Top sign-off in full.** No full `signoff run` has finished on the top
-  since `r12`. The next one runs on the database of `r19`, with `--record`;
-  `drc`, `lvs`, `ir`, `equiv`, `gatesim`, `power` and the rest have not run
-  on it.
-- **Top hold.** -1.4 ps at FF on the steering RAM's `ce_in`. In its own
-  view the ECO stage's hold swaps found no cell to slow on 166 element-input
-  paths. A hold buffer needs an ECO route, which the top's flow does not
-  have yet.
+- **Top hold margin.** Hold at FF passes by +0.03 ps, on the element input
+  `elem_q[225]` of `u_tile4`. In the ECO stage's second pass, 162 element
+  inputs of six tiles (most of them of `u_tile0` and `u_tile4`) were under
+  2 ps with no cell left that the stage could slow, and flat timing puts
+  the same group at -3.1 ps inside the tiles. The fix belongs to the
+  rebudget.
 - **Rebudget.** Flat timing on `r19` with the tile of `r17` (the budget
   record's "before" column) misses setup only in the tiles' reset and scan
   group, worst -42.0 ps in `u_tile5` on a chain's first SI in `func`, and
   hold by at most 3.1 ps on element inputs of `u_tile0` and `u_tile4`. The
-  rebudget itself is not done.
+  rebudget itself is not done. `r20` differs from `r19` by 151 hold swaps
+  of which one is new; flat timing has not run on it.
+- **Release bars.** `signoff run --release` has not run at either level.
 - **Surviving mutants.** Tile 104 and 110 and top 0, 90, 105 and 109 change
   nothing at the ports that the benches can see. Each was shown equivalent
   in a scratch proof (a miter of the original and mutated module, proved
@@ -173,9 +173,13 @@ Open (also in `signoff/pending`):
   twice the specification's figures.
 - **CI time.** CI runs in three lanes side by side (function checks, the
   tile's physical checks, the top's synthesis). On commit `ee685a5`, in a
-  fresh clone with an empty HOME, it passed 13 steps with none failed in
-  23.5 minutes, against an aim of 20. The tile lane sets the time: its
-  synthesis and placement took 16.4 minutes beside the other lanes.
+  fresh clone with an empty HOME, it passed 13 steps in 23.5 minutes
+  against an aim of 20; on the landing of `a8fd819` it passed in 943 s.
+  The tile lane sets the time.
+- **A repeated table loop.** `flow/dbf_top/arrivals.tcl` repeats six lines
+  of the shape of `report_clock_arrivals` in `corners.tcl`, for three
+  corners instead of two. Sharing them would change `corners.tcl`, an input
+  of every top stage from the clock tree on, and so rerun them.
 
 ## Use
 
@@ -194,6 +198,7 @@ with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-place` | top from RTL through detailed placement |
 | `make tile-gds tile-views` | tile to GDS, with its LEF and Liberty for the top |
 | `make top-gds` | top to GDS, merged with the tile's |
+| `make top-arrivals` | clock arrivals of the final top at SS, TT and FF |
 | `make signoff` | every level to GDS, `signoff run` at each level, and the own checks |
 | `make check-scan-tile`, `make check-scan-top` | scan shift through every chain |
 | `make flat-timing` | both levels timed flat in OpenSTA at SS and FF |
