@@ -154,3 +154,9 @@ were not traced one by one. Hold misses by at most 3.1 ps, on the element inputs
 tiles ``u_tile0`` and ``u_tile4``. Inside each tile, flat timing gives setup
 +8.8 to +9.4 ps (the filter's tap products), and in the spine +5.1 ps setup
 and -1.4 ps hold (the steering RAM's ``ce_in``), as the levels' own runs do.
+
+``make flat-timing`` on the signed-off top of run ``r20``, with the same tile,
+gives the same table line for line but for the spine's hold, now +2.2 ps
+(``u_correction.gain_i[27][4]``'s SI): the ECO stage of ``r20`` slowed the
+``ce_in`` path and changed nothing at the tile ports. The "before" column
+stands for ``r20`` as it is.

@@ -151,4 +151,8 @@ SCAN_TOP_ODB=build/dbf_top_r20/6_final.odb`` passed (12 chains, 60,339
 flops, 24 lockup latches, 1,175 s). ``make pictures`` redrew
 ``doc/images/dbf_top_routed.png`` from ``6_final.odb``; the file came out
 the same as that of ``r19``. ``make check-targets`` passed every
-target, with the top's IR-drop share read from the full run above.
+target, with the top's IR-drop share read from the full run above. ``make
+flat-timing`` (SS 495 s, FF 498 s, 6.2 GB each) gives the table of ``r19``
+line for line but for the spine's hold, +2.2 ps instead of -1.4 ps; the
+element inputs of ``u_tile0`` and ``u_tile4`` stay at -2.5 and -3.1 ps inside
+the tiles (``doc/budget.rst``).

@@ -54,9 +54,9 @@ Figures come from the runs named in the table (records in `runs/`, commits
 in `runs/runs.rst`): the tile's from `r17` on commit `9ef7fdc`, the top's
 from `r20`, whose database comes from the flow of `2ef86bc` and whose
 sign-off ran on `445f800` with the hold row taken off the pending list (the
-commit that records the run). CI ran in full on the landing of `a8fd819`
-and passed in 943 s; the commits after it change only the top's ECO stage,
-a new report stage, the run records and the docs.
+commit that records the run). CI (`.ci/run`) passed in full on `22a134b`,
+in a fresh clone with an empty HOME: 13 steps, none failed, 972 s beside a
+flat-timing run.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -139,12 +139,17 @@ Closed:
     lockup latches, on the final database of run `r20`;
   - the floorplan check;
   - flat timing with `read_spef -path` for each tile, on the final netlists
-    of `r19` and `r17` in all eight placements (`doc/budget.rst`);
+    of `r19` and of `r20` with the tile of `r17`, in all eight placements
+    (`doc/budget.rst`);
   - the plan's targets that `signoff` does not measure (`check-targets`); on
     `r17` and `r20` it passes every target, the top's IR-drop share taken
     from the sign-off run of `r20`.
 - `make signoff` runs every level to GDS, both sign-off runs and the own
-  checks.
+  checks (not yet in one go; see Open).
+- CI in three lanes side by side (function checks, the tile's physical
+  checks, the top's synthesis), under the aim of 20 minutes: 13 steps in
+  972 s on `22a134b` in a fresh clone with an empty HOME (23.5 minutes on
+  `ee685a5`, 943 s on the landing of `a8fd819`).
 
 Open (the cell counts also in `signoff/pending`):
 
@@ -158,9 +163,14 @@ Open (the cell counts also in `signoff/pending`):
   record's "before" column) misses setup only in the tiles' reset and scan
   group, worst -42.0 ps in `u_tile5` on a chain's first SI in `func`, and
   hold by at most 3.1 ps on element inputs of `u_tile0` and `u_tile4`. The
-  rebudget itself is not done. `r20` differs from `r19` by 151 hold swaps
-  of which one is new; flat timing has not run on it.
+  rebudget itself is not done. Flat timing on `r20` gives the same tile
+  figures; only the spine's hold moved, from -1.4 to +2.2 ps.
 - **Release bars.** `signoff run --release` has not run at either level.
+- **`make signoff` in one go.** Its steps have each run, on the runs named
+  above, but never as one command from an empty build folder. At the
+  pinned thread counts the steps add up to about seven hours (tile to views
+  2.2 h, tile sign-off 0.4 h, top to GDS 2 h, top sign-off 1.4 h, own checks
+  about 1 h), more than fits between two stops of the build machine.
 - **Surviving mutants.** Tile 104 and 110 and top 0, 90, 105 and 109 change
   nothing at the ports that the benches can see. Each was shown equivalent
   in a scratch proof (a miter of the original and mutated module, proved
@@ -171,11 +181,6 @@ Open (the cell counts also in `signoff/pending`):
 - **Cell counts.** Both levels exceed their planned cell counts (tile 1.7
   times, spine 3.0 times). The locked limits state both planned counts at
   twice the specification's figures.
-- **CI time.** CI runs in three lanes side by side (function checks, the
-  tile's physical checks, the top's synthesis). On commit `ee685a5`, in a
-  fresh clone with an empty HOME, it passed 13 steps in 23.5 minutes
-  against an aim of 20; on the landing of `a8fd819` it passed in 943 s.
-  The tile lane sets the time.
 - **A repeated table loop.** `flow/dbf_top/arrivals.tcl` repeats six lines
   of the shape of `report_clock_arrivals` in `corners.tcl`, for three
   corners instead of two. Sharing them would change `corners.tcl`, an input
