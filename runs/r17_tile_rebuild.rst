@@ -52,3 +52,22 @@ unchanged, so every figure that it records equals ``r16``'s::
     PASS  drc          3 of 3 items passed, 1557 s
     PASS  mutants      2 of 2 items passed, 1585 s
     SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run
+-----------
+
+``signoff run signoff/dbf_tile.toml -j 12 --release --out
+build/signoff/tile_release`` on the same database, on commit ``39232ce``,
+with the top's release run starting beside it near its end, passed in
+about 11 minutes::
+
+    PASS  drc          3 of 3 items passed, 611 s
+    PASS  rtl          6 of 6 items passed, 617 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS dbf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With ``--release`` the ``record`` check compares the run's figures with
+``runs/signoff.csv`` and passed on all 15.

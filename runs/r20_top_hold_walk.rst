@@ -156,3 +156,18 @@ flat-timing`` (SS 495 s, FF 498 s, 6.2 GB each) gives the table of ``r19``
 line for line but for the spine's hold, +2.2 ps instead of -1.4 ps; the
 element inputs of ``u_tile0`` and ``u_tile4`` stay at -2.5 and -3.1 ps inside
 the tiles (``doc/budget.rst``).
+
+Release run
+-----------
+
+``signoff run signoff/dbf_top.toml -j 13 --release --out
+build/signoff/top_release`` on the same database, on commit ``39232ce``
+(about 85 minutes; ``drc`` ends last, at 5,094 s), passed with the same
+figures; its ``record`` check matched all 22 figures of ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 5094 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

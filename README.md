@@ -28,9 +28,9 @@ databases.
 
 Both levels pass their sign-off: `signoff run` gives **SIGNOFF PASS
 dbf_tile** (runs `r16` and `r17`) and **SIGNOFF PASS dbf_top** (run `r20`),
-each in `func` and `shift` at SS, TT and FF. The release bars (`signoff run
---release`) have not been run, and `signoff/pending` still holds the two
-cell-count rows. The top's hold margin at FF is +0.03 ps, on element inputs
+each in `func` and `shift` at SS, TT and FF. Both also pass the release
+bars (`signoff run --release`, commit `39232ce`). `signoff/pending` still
+holds the two cell-count rows. The top's hold margin at FF is +0.03 ps, on element inputs
 that the rebudget has yet to move (see Open). The RTL was frozen at
 `c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
 sign-off report (see RTL freeze).
@@ -146,6 +146,10 @@ Closed:
     from the sign-off run of `r20`.
 - `make signoff` runs every level to GDS, both sign-off runs and the own
   checks (not yet in one go; see Open).
+- The release bars, on commit `39232ce`: `signoff run --release` gives
+  **SIGNOFF PASS dbf_tile** (29 checks, its `record` check matching all 15
+  recorded figures; `runs/r17_tile_rebuild.rst`) and **SIGNOFF PASS
+  dbf_top** (30 checks, 22 of 22 figures; `runs/r20_top_hold_walk.rst`).
 - CI in three lanes side by side (function checks, the tile's physical
   checks, the top's synthesis), under the aim of 20 minutes: 13 steps in
   972 s on `22a134b` in a fresh clone with an empty HOME (23.5 minutes on
@@ -165,7 +169,6 @@ Open (the cell counts also in `signoff/pending`):
   hold by at most 3.1 ps on element inputs of `u_tile0` and `u_tile4`. The
   rebudget itself is not done. Flat timing on `r20` gives the same tile
   figures; only the spine's hold moved, from -1.4 to +2.2 ps.
-- **Release bars.** `signoff run --release` has not run at either level.
 - **`make signoff` in one go.** Its steps have each run, on the runs named
   above, but never as one command from an empty build folder. At the
   pinned thread counts the steps add up to about seven hours (tile to views
