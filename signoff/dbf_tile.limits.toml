@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+# Planned size, corrected from the first synthesis at TAPS = 6 (the first
+# estimate was 27,000 cells); the size check allows 1.5 times this.
+cells = 46000
 
 [limits]
 ir_drop_pct = 0.5
@@ -27,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_psum_interval_cycles"
 max = 4.0
+
+# The outline that the 52% starting utilization gives (1.6:1).
+[[goal]]
+figure = "die_area_um2"
+max = 17050
