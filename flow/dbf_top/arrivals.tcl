@@ -27,46 +27,11 @@ foreach scene {ss tt ff} {
 set_propagated_clock [all_clocks]
 
 set scenes {ss tt ff}
-set registers [register_arrivals]
-if {[dict size $registers] == 0} {
-  error "no register arrivals were found"
-}
-set rows {}
-foreach strip {west_north east_north west_south east_south} {
-  lappend rows "$strip strip" [region_registers ${strip}_strip]
-}
-lappend rows "beam outputs" [port_registers beam_*]
-lappend rows "all registers" [dict keys $registers]
-
 set out [open $build/6_arrivals.txt w]
 puts $out "Clock arrivals on 6_final.odb with 6_final.spef, SDC $::env(TOP_SDC), clocks propagated"
 puts $out "(ps, midway between early and late; off is the farthest register from the mean of all"
 puts $out "spine registers at that corner)"
-set header [format "%-16s %6s" group count]
-foreach scene $scenes {
-  append header [format "  %7s %7s %7s %6s" "$scene min" "$scene mean" "$scene max" off]
-}
-puts $out $header
-set means {}
-foreach scene $scenes {
-  set times [lmap {name values} $registers {dict get $values $scene}]
-  dict set means $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-foreach {label names} $rows {
-  if {[llength $names] == 0} {
-    error "the group '$label' has no registers"
-  }
-  set line [format "%-16s %6d" $label [llength $names]]
-  foreach scene $scenes {
-    set times [lmap name $names {dict get $registers $name $scene}]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set off [expr {max(abs($low - [dict get $means $scene]), abs($high - [dict get $means $scene]))}]
-    append line [format "  %7.1f %7.1f %7.1f %6.1f" $low $mean $high $off]
-  }
-  puts $out $line
-}
+puts $out [join [arrival_table $scenes] \n]
 puts $out ""
 puts $out [format "%-24s %9s %9s %9s" "clock pin" ss tt ff]
 foreach pin [concat [lmap tile {0 1 2 3 4 5 6 7} {string cat u_tile$tile/clk}] u_steer_ram.u_ram/clk] {

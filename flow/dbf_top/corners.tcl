@@ -61,9 +61,18 @@ proc report_corners {title} {
     report_checks -path_delay max -scenes $scene -format end -group_path_count 3
     report_checks -path_delay min -scenes $scene -format end -group_path_count 3
   }
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  # After threshold swaps, report_worst_slack gave minus the arrival (-1,640.9 ps in run r20) at
+  # an SE pin whose path has +8,295 ps under the multicycle from scan_en, so the worst slack is
+  # taken from the paths themselves.
+  foreach side {max min} {
+    set slacks {}
+    foreach scene {ss ff} {
+      foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        lappend slacks [get_property $path_end slack]
+      }
+    }
+    puts [format "worst slack %s %.2f" $side [tcl::mathfunc::min {*}$slacks]]
+  }
 }
 
 # CLOCK ARRIVALS
@@ -132,8 +141,13 @@ proc region_registers {region_name} {
   return $found
 }
 
-proc report_clock_arrivals {title} {
+# Arrivals by register group over the given scenes, one line a group under a header. The
+# spread is the farthest register from the mean of all spine registers in that scene.
+proc arrival_table {scenes} {
   set registers [register_arrivals]
+  if {[dict size $registers] == 0} {
+    error "no register arrivals were found"
+  }
   set rows {}
   foreach strip {west_north east_north west_south east_south} {
     lappend rows "$strip strip" [region_registers ${strip}_strip]
@@ -141,26 +155,37 @@ proc report_clock_arrivals {title} {
   lappend rows "beam outputs" [port_registers beam_*]
   lappend rows "all registers" [dict keys $registers]
 
-  puts "== clock arrivals $title (ps, midway between early and late)"
   set means {}
-  foreach scene {ss ff} {
-    set times [lmap {name scenes} $registers {dict get $scenes $scene}]
+  foreach scene $scenes {
+    set times [lmap {name values} $registers {dict get $values $scene}]
     dict set means $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  puts [format "%-16s %6s  %7s %7s %7s %7s  %7s %7s %7s %7s" group count \
-    "ss min" "ss mean" "ss max" "off" "ff min" "ff mean" "ff max" "off"]
+  set header [format "%-16s %6s" group count]
+  foreach scene $scenes {
+    append header [format "  %7s %7s %7s %6s" "$scene min" "$scene mean" "$scene max" off]
+  }
+  set lines [list $header]
   foreach {label names} $rows {
-    set line [format "%-16s %6d " $label [llength $names]]
-    foreach scene {ss ff} {
+    if {[llength $names] == 0} {
+      error "the group '$label' has no registers"
+    }
+    set line [format "%-16s %6d" $label [llength $names]]
+    foreach scene $scenes {
       set times [lmap name $names {dict get $registers $name $scene}]
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set off [expr {max(abs($low - [dict get $means $scene]), abs($high - [dict get $means $scene]))}]
-      append line [format " %7.1f %7.1f %7.1f %7.1f " $low $mean $high $off]
+      append line [format "  %7.1f %7.1f %7.1f %6.1f" $low $mean $high $off]
     }
-    puts $line
+    lappend lines $line
   }
+  return $lines
+}
+
+proc report_clock_arrivals {title} {
+  puts "== clock arrivals $title (ps, midway between early and late)"
+  puts [join [arrival_table {ss ff}] \n]
   # A tile's registers lie its insertion delay behind its pin.
   set insertion [tile_insertion]
   puts [format "%-24s %9s %9s  %9s %9s" pin "ss pin" "ss regs" "ff pin" "ff regs"]
