@@ -74,6 +74,6 @@ ci:
 	scripts/ci_checks.sh
 
 # SIGN-OFF, EVERY LEVEL
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The script sets its own thread counts.
 signoff:
-	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
+	scripts/signoff_all.sh

@@ -33,10 +33,18 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 471.5 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
+# A chain's first flop is an SDFHx1, which captures D whenever SE is 0, and SE carries scan_en
+# through buffers only. The case value above therefore makes SI unobservable in this mode,
+# but the cell's Liberty keeps one setup arc on SI with no condition, so the scan input's
+# path would still be timed at the functional period. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in]
+
 # element inputs
+# The element inputs come straight from the top's pins through one buffer, so the top has no
+# cell of its own to hold them with. Their minimum of -20 ps makes the tile add that hold.
 set element_inputs [get_ports {elem_valid elem_i elem_q}]
 set_input_delay {*}$outside -max 471.5 $element_inputs
-set_input_delay {*}$outside -min 0 $element_inputs
+set_input_delay {*}$outside -min -20 $element_inputs
 
 # transmit bus
 set_input_delay {*}$outside -max 471.5 [get_ports tx_in]

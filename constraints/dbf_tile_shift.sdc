@@ -34,9 +34,11 @@ set_output_delay {*}$outside -max 5000 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # element inputs
+# The element inputs come straight from the top's pins through one buffer, so the top has no
+# cell of its own to hold them with. Their minimum of -20 ps makes the tile add that hold.
 set element_inputs [get_ports {elem_valid elem_i elem_q}]
 set_input_delay {*}$outside -max 5000 $element_inputs
-set_input_delay {*}$outside -min 0 $element_inputs
+set_input_delay {*}$outside -min -20 $element_inputs
 
 # transmit bus
 set_input_delay {*}$outside -max 5000 [get_ports tx_in]

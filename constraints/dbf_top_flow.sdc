@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] dbf_top_func.sdc]
 
-# The flow leaves the scan controls free so that repair also sees the shift paths,
-# which the functional case analysis disables at the scan flops' SI pins.
+# The flow leaves the scan controls free so that repair also sees the paths from scan_en and
+# test_mode, which the functional case analysis turns off.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # scan_en changes only between shift cycles of 10 ns, so its paths get ten clk periods here

@@ -55,6 +55,13 @@ set_input_delay {*}$outside -min 0 [concat $clk_controls $clk_scan_in]
 set_output_delay {*}$outside -max 471.5 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 
+# Each lockup latch drives only the SI pin of the next tile chain's first flop, an SDFHx1,
+# which captures D whenever SE is 0. SE carries scan_en through buffers only, so the case
+# value above makes SI unobservable in this mode. The cell's Liberty keeps one setup arc on SI
+# with no condition, which would time these half-cycle paths from the latch at 943 ps.
+# Hold stays checked.
+set_false_path -setup -through [get_pins u_lockup_*/Q]
+
 # APB and the pclk scan chain
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot scan_in[11]}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[11]}]

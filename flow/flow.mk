@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 TAPS ?= 6
 
 TILE_BUILD := build/dbf_tile

@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 TOP_BUILD := build/dbf_top
 TOP_FLOW := flow/dbf_top
