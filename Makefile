@@ -36,12 +36,12 @@ TILE_SIM_FILES = rtl/common/*.sv rtl/tile/*.sv rtl/models/*.sv $(STDCELL_SEQ)
 TOP_SIM_FILES = $(TILE_SIM_FILES) rtl/top/*.sv
 TEST ?= workload
 
-build/sim/tile/Vdbf_tile_tb: $(wildcard rtl/*/*.sv tb/*.sv)
+build/sim/tile/Vdbf_tile_tb: $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module dbf_tile_tb \
 	  -Mdir build/sim/tile tb/dbf_tile_tb*.sv $(TILE_SIM_FILES) > build/sim/tile.log 2>&1 \
 	  || { tail -n 30 build/sim/tile.log; exit 1; }
 
-build/sim/top/Vdbf_top_tb: $(wildcard rtl/*/*.sv tb/*.sv)
+build/sim/top/Vdbf_top_tb: $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)
 	@mkdir -p build/sim
 	verilator --binary --timing -Wno-fatal -j 4 --top-module dbf_top_tb \
 	  -Mdir build/sim/top $(filter-out tb/dbf_tile_tb%,$(wildcard tb/*.sv)) $(TOP_SIM_FILES) \

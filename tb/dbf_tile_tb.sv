@@ -356,6 +356,86 @@ module dbf_tile_tb;
     end
   endtask
 
+  // ELEMENT TO PSUM LATENCY
+  // Each psum is timed from the last edge of its input frame, where the tile takes the frame's
+  // last samples, less 4 edges for each tag ahead of it. Psum frame n after a reset carries
+  // input frame n. A fault run (+latency_fault=late or blind) must fail.
+  `include "tb/dbf_latency.svh"
+
+  localparam int CLEAR_EDGES = 128;
+  localparam int FRAME_EDGES = 256;
+  localparam int LATENCY_FAULT_AFTER = 64;    // psums before a fault acts
+
+  string latency_fault = "";
+  int    latency_base = -1;                   // first edge after the latest reset
+  int    frame_ends [$];                      // last edges of input frames awaiting their psums
+  int    psum_frame_end = -1;                 // of the frame whose psums are leaving
+  logic  window_sampled = 1'b0;
+  int    latency_next_tag = 0;
+  int    latency_count = 0;
+  int    latency_untimed = 0;
+
+  initial void'($value$plusargs("latency_fault=%s", latency_fault));
+
+  task automatic check_latency(input int edge_index);
+    int frame_edge;
+    int latency;
+
+    if (reset_now) begin
+      latency_base = -1;
+      frame_ends.delete();
+      psum_frame_end = -1;
+      latency_next_tag = 0;
+      return;
+    end
+    if (latency_base < 0) latency_base = edge_index;
+
+    // input frames
+    // A frame with no valid in its last window ends on a zero sample and is not timed.
+    frame_edge = edge_index - latency_base - CLEAR_EDGES;
+    if (frame_edge >= 0) begin
+      if (frame_edge % 16 == 0) window_sampled = 1'b0;
+      if (elem_valid != 4'b0) window_sampled = 1'b1;
+      if (frame_edge % FRAME_EDGES == FRAME_EDGES - 1) frame_ends.push_back(window_sampled ? edge_index : -1);
+    end
+
+    // psums
+    if (psum_valid !== 1'b1 || latency_fault == "blind") return;
+    if (psum_tag !== 6'(latency_next_tag)) begin
+      miss($sformatf("E%0d psum tag %0d, tag %0d due next", edge_index, psum_tag, latency_next_tag));
+      return;
+    end
+    latency_next_tag = (latency_next_tag + 1) % 64;
+    if (psum_tag == 6'd0) begin
+      if (frame_ends.size() == 0) begin
+        miss($sformatf("E%0d psum frame begins with no input frame ended", edge_index));
+        return;
+      end
+      psum_frame_end = frame_ends.pop_front();
+    end
+    if (psum_frame_end < 0) begin
+      latency_untimed++;
+      return;
+    end
+
+    latency = edge_index - 4 * int'(psum_tag) - psum_frame_end;
+    latency_count++;
+    if (latency_fault == "late" && latency_count == LATENCY_FAULT_AFTER) latency++;
+    if (latency != ELEMENT_PSUM_LATENCY) begin
+      miss($sformatf("E%0d psum tag %0d leaves %0d edges after its input frame ended at E%0d, expected %0d",
+                     edge_index, psum_tag, latency, psum_frame_end, ELEMENT_PSUM_LATENCY));
+    end
+  endtask
+
+  task automatic report_latency();
+    if (latency_count == 0) begin
+      miss("no psum was timed from its input frame");
+      return;
+    end
+    $display("element to psum: %0d psums %0d edges after the end of their input frame, %0d not timed",
+             latency_count, ELEMENT_PSUM_LATENCY, latency_untimed);
+  endtask
+
   // VECTOR LOADING
   task automatic load_vectors();
     for (int i = 0; i < STIM_MAX; i++) stim_mem[i] = '1;
@@ -390,10 +470,12 @@ module dbf_tile_tb;
         check_psum(edge_index);
         check_errors(edge_index);
         check_corr(edge_index);
+        check_latency(edge_index);
       end
       drive_edge(edge_index + 1);
     end
     check_end(end_edge);
+    report_latency();
 
     if (test_name == "workload") begin
       if (psum_count < 2) begin

@@ -516,6 +516,186 @@ module dbf_top_tb;
     end
   end
 
+  // PARTIAL SUM TO BEAM LATENCY
+  // The tile bench holds every psum to ELEMENT_PSUM_LATENCY edges after the end of its input
+  // frame, plus 4 edges a tag. Each beam word is timed here from the same frame end, on the
+  // tiles' window grid from T0 + 3, and the difference is the psum register to beam latency.
+  // Beam frame n after a release carries input frame n. Fault runs (+latency_fault=drop,
+  // orphan or blind) must fail, and late must raise the figure.
+  `include "tb/dbf_latency.svh"
+
+  localparam longint SLOT_EDGES = 4;
+  localparam longint LATENCY_DRAIN = 3 * FRAME_EDGES;  // edges for the beams of frames ended before the report
+  localparam longint FAULT_AFTER = 64;    // beam words before the drop fault acts
+  localparam longint FAULT_FRAME = 2;     // input frame that the orphan fault hides from tile 5
+  localparam longint FAULT_LATE = 4;      // edges by which the late fault delays the beam
+
+  string      latency_fault = "";
+  bit         latency_open = 1'b1;        // input frames are queued until the report
+  longint     frame_ends [8][$];          // last edges of input frames awaiting their beams
+  longint     beam_frame_end [8];         // of the frame whose beam words are arriving
+  bit         window_sampled [8];
+  int         beam_next_tag = 0;
+  longint     beam_words_seen = 0;
+  longint     frames_ended = 0;
+  longint     frames_lost = 0;
+  longint     latency_timed [8];
+  longint     latency_untimed [8];
+  int         latency_worst [8];
+  int         latency_best [8];
+  logic [6:0] beam_late [FAULT_LATE];     // {valid, tag}
+
+  initial begin
+    void'($value$plusargs("latency_fault=%s", latency_fault));
+    for (int t = 0; t < 8; t++) begin
+      beam_frame_end[t] = -1;
+      window_sampled[t] = 1'b0;
+      latency_timed[t] = 0;
+      latency_untimed[t] = 0;
+      latency_worst[t] = -1;
+      latency_best[t] = -1;
+    end
+    for (int i = 0; i < int'(FAULT_LATE); i++)
+      beam_late[i] = '0;
+  end
+
+  function automatic bit latency_waiting();
+    if (beam_next_tag != 0)
+      return 1'b1;
+    for (int t = 0; t < 8; t++)
+      if (frame_ends[t].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic match_beam(input longint k, input int tag);
+    int latency;
+    if (tag != beam_next_tag) begin
+      fail($sformatf("beam word of tag %0d where tag %0d was due", tag, beam_next_tag));
+      return;
+    end
+    beam_next_tag = (tag + 1) % TAGS;
+
+    if (tag == 0) begin
+      for (int t = 0; t < 8; t++) begin
+        if (frame_ends[t].size() == 0) begin
+          fail($sformatf("beam frame carries no ended input frame of tile %0d", t));
+          return;
+        end
+        beam_frame_end[t] = frame_ends[t].pop_front();
+      end
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      if (beam_frame_end[t] < 0) begin
+        latency_untimed[t]++;
+      end else begin
+        latency = int'(k - SLOT_EDGES * longint'(tag) - beam_frame_end[t]) - ELEMENT_PSUM_LATENCY;
+        if (latency_worst[t] < 0 || latency > latency_worst[t])
+          latency_worst[t] = latency;
+        if (latency_best[t] < 0 || latency < latency_best[t])
+          latency_best[t] = latency;
+        latency_timed[t]++;
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    longint k;
+    longint frame_edge;
+    logic [6:0] beam_word;
+    k = edge_count;
+
+    // frames lost to reset
+    if (in_reset_at(k)) begin
+      if (latency_waiting())
+        frames_lost += longint'(frame_ends[0].size()) + longint'(beam_next_tag != 0);
+      for (int t = 0; t < 8; t++) begin
+        frame_ends[t].delete();
+        beam_frame_end[t] = -1;
+      end
+      beam_next_tag = 0;
+    end else if (release_edge >= 0 && !failed) begin
+      // beam words as the measurement sees them
+      beam_word = {beam_valid === 1'b1, beam_tag};
+      if (latency_fault == "late") begin
+        beam_word = beam_late[int'(k % FAULT_LATE)];
+        beam_late[int'(k % FAULT_LATE)] = {beam_valid === 1'b1, beam_tag};
+      end
+      if (latency_fault == "blind")
+        beam_word[6] = 1'b0;
+      if (beam_word[6] && (latency_open || latency_waiting())) begin
+        beam_words_seen++;
+        if (!(latency_fault == "drop" && beam_words_seen == FAULT_AFTER))
+          match_beam(k, int'(beam_word[5:0]));
+      end
+
+      // input frames at the element ports, whose values here are sampled at edge k + 1
+      // A tile with no valid in the last window of a frame ends it on a zero sample, and the
+      // frame's beam words are not timed for that tile.
+      frame_edge = k + 1 - release_edge - TILE_RESET_DELAY - CLEAR_EDGES;
+      if (latency_open && frame_edge >= 0 && !in_reset_at(k + 1)) begin
+        for (int t = 0; t < 8; t++) begin
+          if (frame_edge % 16 == 0)
+            window_sampled[t] = 1'b0;
+          if (elem_valid[4 * t +: 4] != 4'b0)
+            window_sampled[t] = 1'b1;
+        end
+        if (frame_edge % FRAME_EDGES == FRAME_EDGES - 1) begin
+          frames_ended++;
+          for (int t = 0; t < 8; t++)
+            if (!(latency_fault == "orphan" && t == 5 && frames_ended == FAULT_FRAME))
+              frame_ends[t].push_back(window_sampled[t] ? k + 1 : -1);
+        end
+      end
+    end
+  end
+
+  // Closes the queues, lets the beams of frames already ended arrive and prints the worst latency.
+  task automatic report_latency();
+    longint limit;
+    longint untimed;
+    int worst;
+    int best;
+    string by_tile;
+    latency_open = 1'b0;
+    limit = edge_count + LATENCY_DRAIN;
+    while (latency_waiting() && edge_count < limit && !failed)
+      @(negedge clk);
+
+    if (beam_next_tag != 0) begin
+      fail($sformatf("beam frame stopped after tag %0d", beam_next_tag - 1));
+      return;
+    end
+    for (int t = 0; t < 8; t++) begin
+      if (frame_ends[t].size() > 0) begin
+        fail($sformatf("input frame of tile %0d ending at edge %0d never reached the beam", t, frame_ends[t][0]));
+        return;
+      end
+      if (latency_timed[t] == 0) begin
+        fail($sformatf("no beam word was timed from an input frame of tile %0d", t));
+        return;
+      end
+    end
+
+    worst = latency_worst[0];
+    best = latency_best[0];
+    untimed = 0;
+    by_tile = "";
+    for (int t = 0; t < 8; t++) begin
+      if (latency_worst[t] > worst)
+        worst = latency_worst[t];
+      if (latency_best[t] < best)
+        best = latency_best[t];
+      untimed += latency_untimed[t];
+      by_tile = {by_tile, $sformatf(" %0d", latency_worst[t])};
+    end
+    $display("psum to beam: %0d beam words timed per tile, %0d to %0d cycles, %0d untimed, %0d frames lost to rst_n",
+             latency_timed[0], best, worst, untimed, frames_lost);
+    $display("psum to beam, worst by tile 0 to 7:%s", by_tile);
+    $display("FIGURE psum_beam_latency_cycles %0d", worst);
+  endtask
+
   // WAITING
   task automatic wait_edges(input longint count);
     repeat (count) @(negedge clk);
@@ -1405,6 +1585,8 @@ module dbf_top_tb;
       "loop_drift": test_loop_drift();
       default: ;
     endcase
+    if (!failed)
+      report_latency();
 
     wait_edges(4);
     if (!failed) begin
