@@ -10,6 +10,8 @@ STDCELL_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/size.mk
+include scripts/handoff.mk
 
 .PHONY: help model-test cases lint sim-tile sim-top function-tile function-top \
   early-tile early-top ci signoff

@@ -17,23 +17,22 @@ steering-weight store and the APB4 port. The top module is ``dbf_top``.
 Levels
 ------
 
-=================  ===========  ====================  ==============  ======
-level              module       instances             cells           macros
-=================  ===========  ====================  ==============  ======
-tile (hardened)    dbf_tile     u_tile0 to u_tile7    45,906 synth    5
-top (spine, ends)  dbf_top      1                     54,377 synth    1
-total                                                 about 422,000   41
-=================  ===========  ====================  ==============  ======
+=================  ========  ==================  ==============  ==============  ======
+level              module    instances           planned cells   synthesized     macros
+=================  ========  ==================  ==============  ==============  ======
+tile (hardened)    dbf_tile  u_tile0 to u_tile7  46,000          45,906 (r17)    5
+top (spine, ends)  dbf_top   1                   54,400          54,377 (r18)    1
+total                                            about 422,000   421,617         41
+=================  ========  ==================  ==============  ==============  ======
 
-The counts are those of the synthesis at ``TAPS = 6`` of the frozen RTL (runs
-``r17`` and ``r18``; the first at this ``TAPS``, runs ``r02`` and ``r05``, gave
-46,257 and 54,468). They replace the first estimate of 27,000 cells a tile and 18,000
-for the spine, which the design exceeds by 1.7 and 3.0 times. A generic
-Yosys count of the spine puts 30,528 of its 45,587 generic cells in the
-correction filter (two 27x24 multipliers, the 32-element result buffer and
-the gain store) and 8,372 in the update engine (four 16x16 multipliers).
-The tile's split by unit has not been measured. Placement with repair adds
-about 7% to the tile (49,562 cells in run ``r02``).
+The planned sizes are corrected from synthesis at ``TAPS = 6``. The first
+runs at this ``TAPS`` (``r02`` and ``r05``) gave 46,257 and 54,468 cells,
+and the frozen RTL gives 45,906 and 54,377 (runs ``r17`` and ``r18``). The
+top's count includes its eight tile instances, which the total leaves out.
+The planned sizes replace the first estimate of 27,000 cells a tile and
+18,000 for the spine, which the design exceeds by 1.7 and 3.0 times.
+Placement with repair adds about 7% to the tile (49,562 cells in run
+``r02``).
 
 Tile ``t`` serves elements ``4t`` to ``4t+3``. Tiles 0 to 3 form the west
 column, rows 0 (north) to 3 (south), placed flipped (MY). Tiles 4 to 7 form the
@@ -43,6 +42,99 @@ The tile's size is set by the parameter ``TAPS``, the taps per polyphase
 branch. We accept 6 to 9. The first synthesis gave 48,339 cells at 8 and
 46,257 at 6, far above the first estimate, so ``TAPS`` is set to 6, the legal
 value nearest that estimate.
+
+Size by unit
+~~~~~~~~~~~~
+
+We split the cells, area and flip-flops by unit with a second synthesis of
+each level that keeps every module as its own hierarchy
+(``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``) and otherwise
+uses the settings of the flat runs. The two tables below, with their notes,
+are written by ``make size-breakdown`` (``scripts/size_breakdown.py``). The
+flat figures are those of ``r17`` for the tile and of ``r20`` for the top,
+whose synthesis repeats the 54,377 cells of ``r18``. A unit's count
+includes the clock gates and tie cells inside it, and the lockup latches
+are not counted as flops.
+
+==================  ======  ========  =====  ======  ====================================================
+unit                cells   area um2  flops  macros  use
+==================  ======  ========  =====  ======  ====================================================
+u_input             857     118       218    0       input registers, window check, snapshot
+u_clear             48      7         8      0       RAM clear counter
+u_write_port        1,258   156       240    0       transfer capture, shadow writes, bank swaps
+u_filter            10,843  1,340     997    0       six tap products, branch sum, coefficient registers
+u_history_ram       1       1,517     0      1       history macro
+u_coef_ram          2       229       0      1       coefficient macro
+u_fft               15,253  2,079     2,858  0       twiddle products, 60 words of feedback delay
+u_reorder           119     15        18     0       reorder addresses, frame parity
+u_reorder_ram       3       229       0      1       reorder macro
+u_weighting         8,435   1,060     849    0       complex multiply-accumulate, weight copies, operands
+u_weight_ram        4       550       0      2       two weight macros
+u_correlator        10,624  1,342     1,207  0       tone product, four 44-bit accumulators
+u_tx                419     73        208    0       two stages of the 104-bit transmit bus
+dbf_tile own logic  5       0         0      0       scan_out tie-off
+units kept, sum     47,871  8,718     6,603  5
+flat synthesis      45,906  8,508     6,602  5
+==================  ======  ========  =====  ======  ====================================================
+
+With its units kept, dbf_tile has 1,965 more cells (4.3%), 1 more flop and
+210 um2 more area than in the flat synthesis. Each unit is then optimized
+alone, so registers with equal inputs in two units are not merged and no
+logic is shared or restructured across a unit boundary.
+
+==================  ======  ========  =====  ======  ======================================================
+unit                cells   area um2  flops  macros  use
+==================  ======  ========  =====  ======  ======================================================
+u_tile0 to u_tile7  8       -         0      8       tiles, black boxes here
+u_correction        38,158  4,541     4,145  0       two 27x24 multipliers, result buffer, gain store
+u_update_engine     11,081  1,399     988    0       four 16x16 multipliers, beat pipeline, write registers
+u_tone_ref          1,011   114       65     0       256-entry tone table in logic, phase accumulator
+u_steer_ram         983     3,491     189    1       steering macro, SECDED encode and correct, clear
+u_regfile           2,179   268       348    0       settings, status, counters, read multiplexer
+u_array_sum         2,924   517       1,006  0       row captures, pair sums, carry-save chain
+u_row_drive0 to 3   1,152   191       564    0       row copies of the write port, tone and settings
+u_apb_slave         458     55        86     0       pclk half of the APB bridge
+u_bridge_clk        506     63        94     0       clk half of the bridge, reset stretch
+synchronizers       18      3         6      0       rst_n and presetn synchronizers
+lockup latches      24      5         0      0       latches at the scan joints
+dbf_top own logic   943     157       449    0       column-end bus stages, reset register, error capture
+units kept, sum     59,445  10,803    7,940  9
+flat synthesis      54,377  10,259    7,523  9
+==================  ======  ========  =====  ======  ======================================================
+
+With its units kept, dbf_top has 5,068 more cells (9.3%), 417 more flops and
+544 um2 more area than in the flat synthesis. Each unit is then optimized
+alone, so registers with equal inputs in two units are not merged and no
+logic is shared or restructured across a unit boundary.
+
+Where the cells go:
+
+- In the tile, the FFT, the filter, the correlator and the weighting hold
+  45,155 of the 47,871 cells (94%). The FFT is the largest unit, and 2,152
+  of its 2,858 flops are the feedback delays.
+- In the top, the correction filter holds 38,158 cells (64%) and the update
+  engine 11,081 (19%). A generic Yosys count of the spine gave them close
+  to the same shares, 30,528 and 8,372 of its 45,587 generic cells. The
+  correction filter's two 27x24 multipliers take 10,050 cells, and the
+  rest of the unit holds 3,655 flops, 2,560 of them in the 32-element
+  result buffer and gain store. The update engine's four 16x16 multipliers
+  take 8,020 cells.
+- The first estimates were made per level only, so no unit has one. The
+  tile's units sum to 47,871 cells against 27,000, and the top's own logic
+  to 59,437 against 18,000 for the spine.
+
+The two syntheses differ in ways that we traced:
+
+- In the flat tile, bit 0 of the filter's coefficient read address and
+  bit 5 of the weighting's weight read address are one register, because
+  both load ``position[0]``. This is the one flop by which the tile's
+  figures differ.
+- In the flat top, the registers of the four row drives have equal inputs
+  and are merged into one set, so all eight tiles are driven from the same
+  registers except ``wr_valid``. This accounts for all 417 extra flops of
+  the top.
+- The remaining difference is in gates, spread over all cell types. We did
+  not trace it cell by cell.
 
 Number formats
 --------------

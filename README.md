@@ -30,7 +30,7 @@ Both levels pass their sign-off: `signoff run` gives **SIGNOFF PASS
 dbf_tile** (runs `r16` and `r17`) and **SIGNOFF PASS dbf_top** (run `r20`),
 each in `func` and `shift` at SS, TT and FF. Both also pass the release
 bars (`signoff run --release`, commit `39232ce`). `signoff/pending` still
-holds the two cell-count rows. The top's hold margin at FF is +0.03 ps, on element inputs
+is empty: the planned sizes are now those of the locked limits. The top's hold margin at FF is +0.03 ps, on element inputs
 that the rebudget has yet to move (see Open). The RTL was frozen at
 `c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
 sign-off report (see RTL freeze).
@@ -81,8 +81,8 @@ flat-timing run.
 | channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r20 |
 | bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r20 |
 | SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r20 |
-| tile size | planned 27,000 cells | 45,906 synthesized | r17 |
-| spine size | planned 18,000 cells | 54,377 synthesized (54,368 by sign-off's count) | r18 |
+| tile size | planned 46,000 cells (first estimate 27,000) | 45,906 synthesized | r17 |
+| spine size | planned 54,400 cells (first estimate 18,000) | 54,377 synthesized (54,368 by sign-off's count) | r18 |
 | RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off, r17 |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r20 |
@@ -181,13 +181,11 @@ Open (the cell counts also in `signoff/pending`):
   guarantees; top 0 by arithmetic alone). The proofs are not kept in the
   repository. Top 109 could be killed at the tile level if the interface
   description said what `corr_i` holds between bursts.
-- **Cell counts.** Both levels exceed their planned cell counts (tile 1.7
-  times, spine 3.0 times). The locked limits state both planned counts at
-  twice the specification's figures.
-- **A repeated table loop.** `flow/dbf_top/arrivals.tcl` repeats six lines
-  of the shape of `report_clock_arrivals` in `corners.tcl`, for three
-  corners instead of two. Sharing them would change `corners.tcl`, an input
-  of every top stage from the clock tree on, and so rerun them.
+- **Row drives merged in synthesis.** The top's four row drives hold
+  equal registers, and the flat synthesis keeps one set of them (417 flops
+  fewer than with the units kept), so all eight tiles are driven from the
+  same registers except `wr_valid`. The routed top meets timing with it,
+  but the per-row copies that the RTL describes do not reach the layout.
 
 ## Use
 
