@@ -31,31 +31,41 @@ check-scan-top-fault:
 	scripts/check_scan_top.sh --fault $(SCAN_TOP_ODB) $(SCAN_TILE_NETLIST)
 
 # FLAT TIMING
-# The corners run one after the other, because a session takes about 6 GB.
-FLAT_DIR = build/flat_timing
-FLAT_TRIAL_ODB ?= $(firstword $(wildcard $(addprefix build/dbf_top/,5_3_fill.odb 5_2_detail_route.odb \
-  5_1_global_route.odb 4_1_cts.odb 3_4_detail_place.odb)))
+# Every input can be given on the command line, for example FLAT_SDC_DIR=build/old_sdc to
+# time an earlier constraint set into its own FLAT_DIR.
+FLAT_DIR ?= build/flat_timing
+FLAT_SDC_DIR ?= constraints
+FLAT_TILE_NETLIST ?= build/dbf_tile/6_final.v
 FLAT_TILE_SPEF ?= build/dbf_tile/6_final.spef
 FLAT_TOP_NETLIST ?= build/dbf_top/6_final.v
 FLAT_TOP_SPEF ?= build/dbf_top/6_final.spef
-FLAT_INPUTS = FLAT_DIR=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME) FLAT_SDC=constraints/dbf_top_func.sdc \
-  FLAT_TILE_NETLIST=build/dbf_tile/6_final.v FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+FLAT_TRIAL_ODB ?= $(firstword $(wildcard $(addprefix build/dbf_top/,5_3_fill.odb 5_2_detail_route.odb \
+  5_1_global_route.odb 4_1_cts.odb 3_4_detail_place.odb)))
+FLAT_SESSIONS = ss_func ss_shift tt_func tt_shift ff_func ff_shift
+FLAT_INPUTS = FLAT_DIR=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_UNANNOTATED_LIMIT=10
 FLAT_STA = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' sta -no_init -no_splash -exit scripts/flat_timing.tcl
+FLAT_TABLE = sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
-define flat_corners
+# A session takes about 6 GB, so the two modes of one corner run side by side and the
+# corners one after the other. A failed session leaves no result, which the table names.
+define flat_sessions
 	@mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/ss.tsv $(FLAT_DIR)/ff.tsv $(FLAT_DIR)/flat_timing.txt
-	for corner in ss ff; do \
-	  $(FLAT_INPUTS) $(1) FLAT_STEP=corner FLAT_CORNER=$$corner $(FLAT_STA) > $(FLAT_DIR)/$$corner.log 2>&1; \
-	  status=$$?; grep -E '^flat timing|^elapsed' $(FLAT_DIR)/$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
+	rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.tsv) $(FLAT_DIR)/flat_timing.txt $(FLAT_DIR)/port_slack.rst
+	for corner in ss tt ff; do \
+	  for mode in func shift; do \
+	    $(FLAT_INPUTS) $(1) FLAT_STEP=session FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      $(FLAT_STA) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for mode in func shift; do grep -E '^flat timing|^elapsed' $(FLAT_DIR)/$${corner}_$$mode.log; done; \
 	done
-	$(FLAT_INPUTS) FLAT_STEP=table sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(FLAT_INPUTS) FLAT_STEP=table $(FLAT_TABLE)
 endef
 
 flat-timing:
-	$(call flat_corners,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST))
+	$(call flat_sessions,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST))
 
 # Before the top is routed, the trial times a netlist written from one of its databases and
 # reads no top SPEF, which the logs and the table say. Without the top's clock tree (before
@@ -70,17 +80,28 @@ endef
 
 flat-timing-trial:
 	$(flat_trial_netlist)
-	$(call flat_corners,FLAT_TOP_NETLIST=$(FLAT_DIR)/trial_top.v FLAT_TRIAL=1)
+	$(call flat_sessions,FLAT_TOP_NETLIST=$(FLAT_DIR)/trial_top.v FLAT_TRIAL=1)
 
-# A tile SPEF cut off in the middle of a net must stop the trial by name.
+# A tile SPEF cut off in the middle of a net must stop a trial session by name. The table
+# must refuse the results of a full run in FLAT_DIR with one session taken away, and name
+# the figure when one row is taken out of a session.
+FLAT_FAULT_TABLE = $(FLAT_DIR)/fault/table
+
 flat-timing-fault:
 	$(flat_trial_netlist)
 	@mkdir -p $(FLAT_DIR)/fault
-	head -c 20000000 build/dbf_tile/6_final.spef > $(FLAT_DIR)/fault/truncated.spef
+	head -c 20000000 $(FLAT_TILE_SPEF) > $(FLAT_DIR)/fault/truncated.spef
 	! $(FLAT_INPUTS) FLAT_DIR=$(FLAT_DIR)/fault FLAT_TILE_SPEF=$(FLAT_DIR)/fault/truncated.spef \
-	  FLAT_TOP_NETLIST=$(FLAT_DIR)/trial_top.v FLAT_TRIAL=1 FLAT_STEP=corner FLAT_CORNER=ss \
-	  $(FLAT_STA) > $(FLAT_DIR)/fault/ss.log 2>&1
-	grep 'flat timing: FAIL, tile SPEF .*not parsed' $(FLAT_DIR)/fault/ss.log
+	  FLAT_TOP_NETLIST=$(FLAT_DIR)/trial_top.v FLAT_TRIAL=1 FLAT_STEP=session FLAT_CORNER=ss FLAT_MODE=func \
+	  $(FLAT_STA) > $(FLAT_DIR)/fault/ss_func.log 2>&1
+	grep 'flat timing: FAIL, tile SPEF .*not parsed' $(FLAT_DIR)/fault/ss_func.log
+	rm -rf $(FLAT_FAULT_TABLE) && mkdir -p $(FLAT_FAULT_TABLE)
+	cp $(filter-out %/tt_shift.tsv,$(FLAT_SESSIONS:%=$(FLAT_DIR)/%.tsv)) $(FLAT_FAULT_TABLE)/
+	! $(FLAT_INPUTS) FLAT_DIR=$(FLAT_FAULT_TABLE) FLAT_STEP=table $(FLAT_TABLE) > $(FLAT_FAULT_TABLE)/session.log 2>&1
+	grep 'flat timing: FAIL, session tt shift has no result' $(FLAT_FAULT_TABLE)/session.log
+	grep -v -P '^hold\tport\tu_tile3\tscan outputs\t' $(FLAT_DIR)/tt_shift.tsv > $(FLAT_FAULT_TABLE)/tt_shift.tsv
+	! $(FLAT_INPUTS) FLAT_DIR=$(FLAT_FAULT_TABLE) FLAT_STEP=table $(FLAT_TABLE) > $(FLAT_FAULT_TABLE)/figure.log 2>&1
+	grep -x '  tt shift hold u_tile3 scan outputs (missing)' $(FLAT_FAULT_TABLE)/figure.log
 
 # PLAN TARGETS
 # Each level is judged on its latest database. The floorplan check gives the tile's
@@ -94,7 +115,7 @@ TARGETS_SIM_JOBS ?= 2
 TARGETS_INPUTS = TARGETS_DIR=$(TARGETS_DIR) TARGETS_TILE_DB=$(TARGETS_TILE_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
   TARGETS_FLOORPLAN_LOG=$(TARGETS_DIR)/floorplan.log TARGETS_SIGNOFF=build/signoff
 
-$(TARGETS_DIR)/sim/Vdbf_top_tb: $(wildcard rtl/*/*.sv tb/*.sv)
+$(TARGETS_DIR)/sim/Vdbf_top_tb: $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh)
 	@mkdir -p $(TARGETS_DIR)
 	verilator --binary --timing -Wno-fatal -j $(TARGETS_SIM_JOBS) --top-module dbf_top_tb -Mdir $(TARGETS_DIR)/sim \
 	  $(filter-out tb/dbf_tile_tb%,$(wildcard tb/*.sv)) $(TOP_SIM_FILES) > $(TARGETS_DIR)/sim.log 2>&1 \
