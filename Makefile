@@ -12,6 +12,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/size.mk
 include scripts/handoff.mk
+include scripts/proofs.mk
 
 .PHONY: help model-test cases lint sim-tile sim-top function-tile function-top \
   early-tile early-top ci signoff

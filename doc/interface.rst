@@ -83,6 +83,12 @@ tx_in                       104    in   south  transmit bus in
 tx_out                      104    out  north  transmit bus out, two stages later
 ==========================  =====  ===  =====  ==================================================
 
+A correlator burst is four beats on consecutive edges with ``corr_valid``
+high, elements 0 to 3 in turn. Between bursts ``corr_elem``, ``corr_i`` and
+``corr_q`` hold the last beat of the previous burst. A reset clears
+``corr_elem`` to 0 and leaves ``corr_i`` and ``corr_q`` as they are, so both
+are undefined until the first burst after power-up.
+
 Tile timing constants
 ~~~~~~~~~~~~~~~~~~~~~
 

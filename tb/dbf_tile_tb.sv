@@ -343,6 +343,30 @@ module dbf_tile_tb;
     end
   endtask
 
+  // CORRELATOR OUTPUTS BETWEEN BURSTS
+  // Outside a burst corr_i and corr_q keep the last beat, through a reset as well, and corr_elem
+  // keeps it until a reset clears it.
+  logic        corr_sampled = 1'b0;
+  logic [1:0]  corr_elem_before;
+  logic [47:0] corr_before;
+
+  task automatic check_corr_hold(input int edge_index);
+    if (corr_sampled && corr_valid === 1'b0) begin
+      if ({corr_i, corr_q} !== corr_before) begin
+        miss($sformatf("E%0d corr (%0d, %0d) changed between bursts, held (%0d, %0d)", edge_index,
+                       $signed(corr_i), $signed(corr_q), $signed(corr_before[47:24]),
+                       $signed(corr_before[23:0])));
+      end
+      if (!reset_now && corr_elem !== corr_elem_before) begin
+        miss($sformatf("E%0d corr_elem %0d changed between bursts, held %0d", edge_index, corr_elem,
+                       corr_elem_before));
+      end
+    end
+    corr_sampled = 1'b1;
+    corr_before = {corr_i, corr_q};
+    corr_elem_before = corr_elem;
+  endtask
+
   task automatic check_end(input int edge_index);
     if (psum_edge_at(psum_index) != NO_EDGE) begin
       miss($sformatf("run ended with psum at E%0d outstanding", psum_edge_at(psum_index)));
@@ -470,6 +494,7 @@ module dbf_tile_tb;
         check_psum(edge_index);
         check_errors(edge_index);
         check_corr(edge_index);
+        check_corr_hold(edge_index);
         check_latency(edge_index);
       end
       drive_edge(edge_index + 1);

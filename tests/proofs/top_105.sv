@@ -1,0 +1,116 @@
+module top_105 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   corr_valid,
+  input  logic [15:0]  corr_elem,
+  input  logic [191:0] corr_i,
+  input  logic [191:0] corr_q,
+  input  logic         loop_enable,
+  input  logic [4:0]   loop_shift,
+  input  logic [23:0]  target_i,
+  input  logic [23:0]  target_q,
+  input  logic         k_write,
+  input  logic [4:0]   k_write_index,
+  input  logic [31:0]  k_write_value,
+  input  logic [4:0]   apb_index,
+  input  logic [4:0]   engine_index
+);
+
+  logic [31:0] gold_apb_k, gate_apb_k;
+  logic [47:0] gold_apb_r, gate_apb_r;
+  logic [31:0] gold_engine_k, gate_engine_k;
+  logic        gold_round_start, gate_round_start;
+  logic        gold_k_saturated, gate_k_saturated;
+
+  // LIMITS
+  // Operation starts in reset. The benches hold rst_n low from the first edge, and at the top
+  // the port's reset reaches the spine through the synchronizer (dbf_top, RESETS).
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+  // No tile sends a correlator beat while rst_n is low or in the first 256 cycles after it rises.
+  // The tiles leave reset on the same edge as the spine (dbf_top, RESETS), clear their RAMs for
+  // 128 cycles, and start a frame only once a full 256-cycle frame has passed
+  // (dbf_tile_correlator, FRAME START).
+  logic [8:0] since_reset = 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_reset <= 9'd0;
+    end else if (since_reset != 9'd256) begin
+      since_reset <= since_reset + 9'd1;
+    end
+  end
+
+  always_comb begin
+    if (!rst_n || since_reset != 9'd256) begin
+      assume (corr_valid == 8'd0);
+    end
+  end
+
+  // ORIGINAL AND MUTANT
+  dbf_correction u_gold (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .corr_valid    (corr_valid),
+    .corr_elem     (corr_elem),
+    .corr_i        (corr_i),
+    .corr_q        (corr_q),
+    .loop_enable   (loop_enable),
+    .loop_shift    (loop_shift),
+    .target_i      (target_i),
+    .target_q      (target_q),
+    .k_write       (k_write),
+    .k_write_index (k_write_index),
+    .k_write_value (k_write_value),
+    .apb_index     (apb_index),
+    .apb_k         (gold_apb_k),
+    .apb_r         (gold_apb_r),
+    .engine_index  (engine_index),
+    .engine_k      (gold_engine_k),
+    .round_start   (gold_round_start),
+    .k_saturated   (gold_k_saturated)
+  );
+
+  dbf_correction_mutant u_gate (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .corr_valid    (corr_valid),
+    .corr_elem     (corr_elem),
+    .corr_i        (corr_i),
+    .corr_q        (corr_q),
+    .loop_enable   (loop_enable),
+    .loop_shift    (loop_shift),
+    .target_i      (target_i),
+    .target_q      (target_q),
+    .k_write       (k_write),
+    .k_write_index (k_write_index),
+    .k_write_value (k_write_value),
+    .apb_index     (apb_index),
+    .apb_k         (gate_apb_k),
+    .apb_r         (gate_apb_r),
+    .engine_index  (engine_index),
+    .engine_k      (gate_engine_k),
+    .round_start   (gate_round_start),
+    .k_saturated   (gate_k_saturated)
+  );
+
+  // OBSERVED OUTPUTS
+  always_comb begin
+    assert (gold_apb_k == gate_apb_k);
+    assert (gold_apb_r == gate_apb_r);
+    assert (gold_engine_k == gate_engine_k);
+    assert (gold_round_start == gate_round_start);
+    assert (gold_k_saturated == gate_k_saturated);
+  end
+
+endmodule

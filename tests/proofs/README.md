@@ -1,0 +1,100 @@
+# Equivalence proofs of the surviving mutants
+
+Six mutants survive the sign-off mutant run because they change nothing at the
+ports that the benches observe. Each has a proof here that the mutated module
+behaves like the original under the limits that the design guarantees. Five of
+them pass and top 105 is still undecided (see Results).
+
+`make proofs` runs all of them and fails if any proof is not decided as
+equivalent. `make proofs-fault` runs the same flow on a mutant that the tile
+bench catches (`psum_i[15]` stuck at 1) and passes only if the engine finds a
+counterexample. The work folders go to `build/proofs/NAME` (`PROOF_DIR`).
+
+## Method
+
+Each proof has a configuration `NAME.toml` and a harness `NAME.sv`. The runner
+`run_proof.py` does the following:
+
+- It reads the module from `rtl/` with `read_slang` and runs `proc`, `memory`
+  and `opt_expr -mux_undef -mux_bool`, as the sign-off mutant flow does.
+- It copies the module and applies the mutation to the copy with Yosys
+  `mutate`. The RTL files are never changed.
+- It reads the harness, which holds both copies, drives them from the same
+  inputs, states the input limits as assumptions and asserts equality of the
+  observed outputs.
+- Both copies start from one arbitrary power-up state, since the mutant is the
+  same netlist with one gate changed. Flops of the mutant outside the forward
+  cone of the change are replaced by their twins in the original. This is
+  exact, because such a flop has the same next-state function over equal
+  signals, and it leaves the engine one copy of the logic upstream of the
+  change.
+- `sby` proves the miter with `abc pdr`. Anything but PASS is a failure,
+  including a time-out.
+
+A proof can end the cone at a cut (`cut` in the configuration). The cut flops
+are then asserted equal to their twins, and the original drives everything
+past them. Top 90 uses this, because `weak_tone` is read by `hold_weak` alone.
+
+The clock gate cell is modelled by `icg_model.sv` (a latch open while the
+clock is low, and an AND) and turned into clock enables with
+`formalff -declockgate`.
+
+## Proofs
+
+| proof | mutant | observed outputs | limits |
+|---|---|---|---|
+| `tile_104` | `second_word` stuck at 1 in the logic of `weight_write_address` | write port outputs, addresses and data only with their write enable | none |
+| `tile_110` | `write_active` inverted | reorder RAM ports, addresses only with their enable | reset in the first cycle |
+| `top_0` | bit 30 of the `sum_i` adder stuck at 1 | every output of the weighting | none |
+| `top_90` | `track[0]` inverted in the logic of `weak_tone` | `hold_weak` (cut), then every output of the correction block | reset in the first cycle, group ends 256 cycles apart |
+| `top_105` | `rst_n` stuck at 1 in the logic of `round_active` | every output of the correction block | reset in the first cycle, no beat within 256 cycles of reset |
+| `top_109` | `beat_active` stuck at 1 in the logic of `corr_i` | `corr_valid`, `corr_elem`, and `corr_i`, `corr_q` with `corr_valid` | none |
+
+## Limits
+
+Each limit is stated in its harness with the place in the design that
+guarantees it.
+
+- Operation starts in reset, and the benches hold `rst_n` low from the first
+  edge. At the top the port's reset reaches the tiles and the spine through
+  the synchronizer and one register, so after power-up they can run up to
+  three edges before they see it. The proofs do not cover those edges.
+- Tile 0 ends a correlator group at most once in 256 cycles, because a send
+  starts only at the grab of element 3, once per frame. Without this limit
+  `top_90` fails: a group that ends in the cycle after a round lets the next
+  round issue two cycles after the last one.
+- No tile sends a beat while `rst_n` is low or within 256 cycles after, since
+  the tiles leave reset with the spine, clear for 128 cycles and start a frame
+  only after a full frame.
+
+## Results
+
+Run with `abc pdr` on one core of the build machine, one proof at a time.
+
+| proof | result | flops in both copies | flops shared | time |
+|---|---|---|---|---|
+| `tile_104` | equivalent | 1 | 17 | 0.9 s |
+| `tile_110` | equivalent | 4 | 4 | 1.6 s |
+| `top_0` | equivalent | 2 | 39 | 3.1 s |
+| `top_90` | equivalent | 2 | 190 | 82 to 320 s |
+| `top_105` | undecided | 122 | 70 | no decision in 3600 s |
+| `top_109` | equivalent | 1 | 64 | 3.0 s |
+| `fault_psum` | not equivalent, as required | 1 | 40 | 1.7 s |
+
+Top 105 is open. After a reset the mutant can keep `round_active` set and run
+a round of its own, on results that the reset has cleared. A run of this
+harness with only the `round_start` assertion passes in 224 s, which shows
+that this round ends before the first beat can arrive. The gains and
+`k_saturated` are not decided. That round leaves the loop pipeline holding
+other values than the original, and equivalence needs every stage to be
+reloaded for each element before the element updates its gain. We read this
+from the RTL, but the engine has to show it through both multipliers of the
+correction filter, and it did not within the limit. `make proofs` therefore fails on
+`top_105`, after the default limit of 1800 s.
+
+Top 0 needs no range argument. The low 30 bits of a sum depend only on the
+low 30 bits of the operands, `sum_i[30]` feeds only its own adder bit, and
+`psum_i` takes `sum_i[29:10]`.
+
+Top 109 is now also caught by the tile bench, which checks that `corr_i`,
+`corr_q` and `corr_elem` hold between bursts.
