@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs every CI step, even after a failure, and ends with one summary line.
 # The steps run in three lanes side by side, each lane in its own order and build folder:
-# the function checks, the tile's physical checks and the top's synthesis. The lanes share
+# the function checks, the tile's physical checks, and the top's synthesis with the mutant proofs. The lanes share
 # 15 cores: 8 for the tile, 5 for sign-off's simulations and 2 for the top.
 set -u
 cd "$(dirname "$0")/.."
@@ -25,6 +25,8 @@ tile_lane=(
 top_lane=(
   "top-synth NUM_CORES=2"
   "early-top SIGNOFF_CORES=2"
+  "proofs"
+  "proofs-fault"
 )
 
 log_dir=build/ci

@@ -36,6 +36,13 @@ def build_script(config, work):
     # that each equals its twin, and the original drives everything past it.
     cone = f'''yosys copy {module}_mutant {module}_cone
 yosys cd {module}_cone'''
+    guard = config.get('guard')
+    if guard:
+        cone += f'''
+yosys tee -q -o {work}/guard.txt select -list {quote(guard['flops'])}'''
+    else:
+        cone += f'''
+close [open {work}/guard.txt w]'''
     cut = config.get('cut')
     if cut:
         cone += f'''
@@ -75,15 +82,55 @@ yosys write_rtlil {work}/flat.il
 '''
 
 
-def share_initial_state(source, fanout, cut, target):
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)]
+
+
+def connect_probes(text, probes):
+    # A probe is an input of the harness that the runner ties to nets inside the copies, so that
+    # the harness can state invariants on internal state. A * in the net name stands for any part
+    # of one name level, and the matches are concatenated with the first in natural order in the
+    # low bits.
+    wires = {}
+    for match in re.finditer(r'^  wire (.*)$', text, re.M):
+        words = match.group(1).split()
+        width = int(words[words.index('width') + 1]) if 'width' in words else 1
+        wires[words[-1]] = (match.start(), match.end(), width, words)
+    edits = []
+    connections = []
+    for port, net in probes.items():
+        name = '\\' + port
+        if name not in wires or 'input' not in wires[name][3]:
+            raise SystemExit(f'probe {port} is not an input of the harness')
+        begin, end, width, words = wires[name]
+        pattern = re.compile(re.escape('\\' + net).replace('\\*', r'[^.\[\] ]*') + '$')
+        nets = sorted((wire for wire in wires if pattern.match(wire)), key=natural_key)
+        if not nets:
+            raise SystemExit(f'probe {port}: no net matches {net}')
+        found = sum(wires[wire][2] for wire in nets)
+        if found != width:
+            raise SystemExit(f'probe {port} has {width} bits, {net} has {found}')
+        index = words.index('input')
+        edits.append((begin, end, '  wire ' + ' '.join(words[:index] + words[index + 2:])))
+        signal = nets[0] if len(nets) == 1 else '{ ' + ' '.join(reversed(nets)) + ' }'
+        connections.append(f'  connect {name} {signal}')
+    for begin, end, line in sorted(edits, reverse=True):
+        text = text[:begin] + line + text[end:]
+    end = text.rindex('\nend\n')
+    return text[:end + 1] + '\n'.join(connections) + '\n' + text[end + 1:]
+
+
+def share_initial_state(text, fanout, cut, guard, when, target):
     # The mutant is the original netlist with one gate changed, so both start from one power-up
     # state. A flop of the mutant outside the forward cone of the change always equals its twin
     # in the original, and is replaced by it, so that the engine sees one copy of the logic
     # upstream of the change. A flop inside the cone reads its twin in the first step only.
-    text = source.read_text()
     changed = {line.split('/', 1)[1] for line in fanout.read_text().split()}
     cut_flops = {line.split('/', 1)[1] for line in cut.read_text().split()}
+    guard_flops = {line.split('/', 1)[1] for line in guard.read_text().split()}
     changed |= cut_flops
+    if guard_flops and not re.search(r'^  wire (?:width 1 )?\\' + re.escape(when) + '$', text, re.M):
+        raise SystemExit(f'the guard signal {when} is not a one-bit net of the harness')
     flops = {}
     for match in re.finditer(r'^  cell (\S+) (\S+)\n(.*?)^  end\n', text, re.M | re.S):
         kind, name, body = match.groups()
@@ -92,6 +139,8 @@ def share_initial_state(source, fanout, cut, target):
         q_signal = re.search(r'^    connect \\Q (.*)$', body, re.M).group(1)
         width = int(re.search(r'^    parameter \\WIDTH (\d+)$', body, re.M).group(1))
         flops[name] = (match.start(), match.end(), q_signal, width)
+        if name.split('u_gate.', 1)[-1] in guard_flops and kind != '$dff':
+            raise SystemExit(f'the guarded flop {name} is a {kind}, not a plain $dff')
 
     edits = []
     wires = ['  wire $share_first']
@@ -99,6 +148,7 @@ def share_initial_state(source, fanout, cut, target):
     connections = []
     copies = 0
     found_cuts = 0
+    found_guards = 0
     for name, (begin, end, q_signal, width) in flops.items():
         if 'u_gate.' not in name:
             continue
@@ -111,6 +161,24 @@ def share_initial_state(source, fanout, cut, target):
             continue
         state = f'$share_state_{copies}'
         body = text[begin:end].replace(f'    connect \\Q {q_signal}\n', f'    connect \\Q {state}\n')
+        if name.split('u_gate.', 1)[1] in guard_flops:
+            # While the guard signal is high, the flop loads the next value of its twin. The
+            # harness asserts in the same cycles that the inputs of both next values are equal,
+            # so this changes no run in which the assertions hold.
+            own_input = re.search(r'^    connect \\D (.*)$', body, re.M).group(1)
+            twin_input = re.search(r'^    connect \\D (.*)$', text[flops[twin][0]:flops[twin][1]],
+                                   re.M).group(1)
+            body = body.replace(f'    connect \\D {own_input}\n',
+                                f'    connect \\D $share_guard_{copies}\n')
+            wires.append(f'  wire width {width} $share_guard_{copies}')
+            cells += [f'  cell $mux $share_guard_mux_{copies}',
+                      f'    parameter \\WIDTH {width}',
+                      f'    connect \\A {own_input}',
+                      f'    connect \\B {twin_input}',
+                      f'    connect \\S \\{when}',
+                      f'    connect \\Y $share_guard_{copies}',
+                      '  end']
+            found_guards += 1
         edits.append((begin, end, body))
         wires.append(f'  wire width {width} {state}')
         cells += [f'  cell $mux $share_mux_{copies}',
@@ -146,6 +214,8 @@ def share_initial_state(source, fanout, cut, target):
         raise SystemExit('no flop of the mutant lies in the cone of the change')
     if found_cuts != len(cut_flops):
         raise SystemExit(f'found {found_cuts} of the {len(cut_flops)} cut flops')
+    if found_guards != len(guard_flops):
+        raise SystemExit(f'found {found_guards} of the {len(guard_flops)} guarded flops in the cone')
 
     # The flattened harness is the only module left, so the additions go at its two ends.
     for begin, end, body in sorted(edits, reverse=True):
@@ -184,16 +254,21 @@ def main():
     if status != 0:
         print(f'{args.name}: ERROR, yosys failed, see {work}/yosys.log')
         return 1
-    kept, shared = share_initial_state(work / 'flat.il', work / 'fanout.txt', work / 'cut.txt',
+    text = (work / 'flat.il').read_text()
+    if config.get('probes'):
+        text = connect_probes(text, config['probes'])
+    kept, shared = share_initial_state(text, work / 'fanout.txt', work / 'cut.txt',
+                                        work / 'guard.txt', config.get('guard', {}).get('when'),
                                         work / 'miter.il')
 
     # PROOF
     engine = config.get('engine', 'abc pdr')
     timeout = args.timeout or config.get('timeout', 1800)
     top = Path(config['harness']).stem
+    depth = f"\ndepth {config['depth']}" if 'depth' in config else ''
     (work / 'proof.sby').write_text(f'''[options]
 mode prove
-timeout {timeout}
+timeout {timeout}{depth}
 
 [engines]
 {engine}
@@ -206,7 +281,7 @@ prep -top {top}
 {work}/miter.il
 ''')
     with open(work / 'sby.log', 'w') as log:
-        subprocess.run(['sby', '-f', str(work / 'proof.sby')], cwd=work,
+        subprocess.run(['sby', '-j', '1', '-f', str(work / 'proof.sby')], cwd=work,
                        stdout=log, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     summary = (work / 'sby.log').read_text()

@@ -2,8 +2,8 @@
 
 Six mutants survive the sign-off mutant run because they change nothing at the
 ports that the benches observe. Each has a proof here that the mutated module
-behaves like the original under the limits that the design guarantees. Five of
-them pass and top 105 is still undecided (see Results).
+behaves like the original under the limits that the design guarantees. All six
+pass.
 
 `make proofs` runs all of them and fails if any proof is not decided as
 equivalent. `make proofs-fault` runs the same flow on a mutant that the tile
@@ -28,12 +28,26 @@ Each proof has a configuration `NAME.toml` and a harness `NAME.sv`. The runner
   exact, because such a flop has the same next-state function over equal
   signals, and it leaves the engine one copy of the logic upstream of the
   change.
-- `sby` proves the miter with `abc pdr`. Anything but PASS is a failure,
-  including a time-out.
+- `sby` proves the miter with `abc pdr`, or with the engine and induction
+  depth that the configuration names (`engine`, `depth`). Anything but PASS is
+  a failure, including a time-out.
 
 A proof can end the cone at a cut (`cut` in the configuration). The cut flops
 are then asserted equal to their twins, and the original drives everything
 past them. Top 90 uses this, because `weak_tone` is read by `hold_weak` alone.
+
+Top 105 needs two more features of the runner:
+
+- Probes (`probes`) let a harness state invariants on internal state. Each
+  probe is an input of the harness that the runner ties to nets of the
+  flattened copies. A `*` in the net name matches any part of one name level,
+  and the matches are concatenated with the first in natural order in the low
+  bits.
+- A guard (`guard`) makes the listed flops of the mutant load the next value of
+  their twins while a harness signal is high. This is exact only if the harness
+  asserts, in the same cycles, that the inputs of both next values are equal.
+  A run that meets every assertion is then unchanged, and a run that breaks one
+  fails that assertion first.
 
 The clock gate cell is modelled by `icg_model.sv` (a latch open while the
 clock is low, and an AND) and turned into clock enables with
@@ -69,7 +83,8 @@ guarantees it.
 
 ## Results
 
-Run with `abc pdr` on one core of the build machine, one proof at a time.
+Run on one core of the build machine, one proof at a time, with `abc pdr`
+except for top 105.
 
 | proof | result | flops in both copies | flops shared | time |
 |---|---|---|---|---|
@@ -77,20 +92,35 @@ Run with `abc pdr` on one core of the build machine, one proof at a time.
 | `tile_110` | equivalent | 4 | 4 | 1.6 s |
 | `top_0` | equivalent | 2 | 39 | 3.1 s |
 | `top_90` | equivalent | 2 | 190 | 82 to 320 s |
-| `top_105` | undecided | 122 | 70 | no decision in 3600 s |
+| `top_105` | equivalent (k-induction) | 120 | 72 | 407 to 434 s |
 | `top_109` | equivalent | 1 | 64 | 3.0 s |
 | `fault_psum` | not equivalent, as required | 1 | 40 | 1.7 s |
 
-Top 105 is open. After a reset the mutant can keep `round_active` set and run
-a round of its own, on results that the reset has cleared. A run of this
-harness with only the `round_start` assertion passes in 224 s, which shows
-that this round ends before the first beat can arrive. The gains and
-`k_saturated` are not decided. That round leaves the loop pipeline holding
-other values than the original, and equivalence needs every stage to be
-reloaded for each element before the element updates its gain. We read this
-from the RTL, but the engine has to show it through both multipliers of the
-correction filter, and it did not within the limit. `make proofs` therefore fails on
-`top_105`, after the default limit of 1800 s.
+Top 105 is proved by k-induction (`smtbmc yices`, depth 2) on an invariant
+that its harness states. The same miter with `abc pdr` gave no decision in
+3600 s. After a reset the mutant can keep `round_active` set and issue all 32
+elements at `since_reset` 0 to 124, on results that the reset has cleared. The
+harness asserts the following:
+
+- Until `since_reset` reaches 256 the original is idle, `capture_valid` and the
+  results are zero, and the slot, index and `track` of the mutant follow
+  `since_reset`.
+- Every element of that round has a weak tone at each stage of `hold_weak`, so
+  it writes no gain and does not set `k_saturated`.
+- From `since_reset` 256 on, the control state of both copies is equal. The loop
+  pipelines may still differ, so the harness keeps an agree flag for each group
+  of pipeline registers. A flag is set when its registers load from registers
+  that agree, and cleared by a reset. Registers agree while their flag is set,
+  and each stage that `track` marks as in use has its flag set.
+
+The gains are a cut, because they agree in every cycle. The partial products of
+the multipliers are guarded by `operands_agree`, the cycles in which the
+operand registers are asserted equal. Without the guard the engine has to show
+that two copies of each multiplier agree, and the induction step was not
+decided within 1800 s. Depth 2 is needed because Yosys adds read address
+registers to the gain and result arrays that load the same value as
+`issue_index`, and the engine sees them equal only from the second step. The
+invariant fails, as it should, when beats may arrive 64 cycles after reset.
 
 Top 0 needs no range argument. The low 30 bits of a sum depend only on the
 low 30 bits of the operands, `sum_i[30]` feeds only its own adder bit, and
