@@ -42,7 +42,9 @@ case analysis at 0 in ``func`` and at 1 in ``shift``.
 Tile port groups
 ----------------
 
-Edges are those of the drawn (R0) tile.
+Edges are those of the drawn (R0) tile. The table gives the rebudgeted set
+(see Rebudget). The first budget differed only in the elements' minimum,
+which was 0 ps, and had no exception on ``scan_in``.
 
 ==================  =======================================  =====  ===  ========  ========
 group               ports                                    edge   dir  max (ps)  min (ps)
@@ -59,7 +61,7 @@ partial sums        ``psum_valid``, ``psum_i``, ``psum_q``,  west   out  471.5  
                     ``psum_tag``
 correlator, errors  ``corr_valid``, ``corr_elem``,           west   out  471.5     0
                     ``corr_i``, ``corr_q``, ``elem_error``
-elements            ``elem_valid``, ``elem_i``, ``elem_q``   east   in   471.5     0
+elements            ``elem_valid``, ``elem_i``, ``elem_q``   east   in   471.5     -20
 transmit bus in     ``tx_in``                                south  in   471.5     0
 transmit bus out    ``tx_out``                               north  out  471.5     0
 ==================  =======================================  =====  ===  ========  ========
@@ -105,58 +107,163 @@ Rebudget
 
 Both levels are timed flat with extracted parasitics in all eight placements
 (tiles 0 to 3 flipped MY in the west column, tiles 4 to 7 as drawn in the east
-column, with the column ends). The tile budget is then moved once, by group,
-toward the side that has slack, and the one resulting set closes both levels.
+column, with the column ends and the top's own ports). ``make flat-timing``
+runs one session for each corner (SS, TT, FF) and mode (``func``,
+``shift``), each with setup and hold, and writes the table
+``build/flat_timing/flat_timing.txt`` and the fragment ``port_slack.rst``
+from which the tables below are taken. The tile budget was moved once, by
+group, and the one resulting set closes both levels.
 
-The "before" figures come from ``make flat-timing`` on the routed top of run
-``r19`` (its final netlist and extracted SPEF) with the routed tile of
-``r17`` in every placement, setup at SS and hold at FF in ``func``. The full
-table is written to ``build/flat_timing/flat_timing.txt``. The figures of
-the first flat run, on ``r12`` with the tile of ``r04``, are kept in this
-document's history.
+Before
+~~~~~~
 
-=========  ===========  ============================  ========================
-tile       placement    worst port slack before       worst port slack after
-=========  ===========  ============================  ========================
-u_tile0    west, MY     setup 29.8, hold -2.5         not yet measured
-u_tile1    west, MY     setup -20.3, hold 0.9         not yet measured
-u_tile2    west, MY     setup -26.9, hold 3.2         not yet measured
-u_tile3    west, MY     setup 64.9, hold 5.3          not yet measured
-u_tile4    east, R0     setup 31.0, hold -3.1         not yet measured
-u_tile5    east, R0     setup -42.0, hold 0.5         not yet measured
-u_tile6    east, R0     setup -36.0, hold 2.8         not yet measured
-u_tile7    east, R0     setup 61.1, hold 4.6          not yet measured
-=========  ===========  ============================  ========================
+The "before" figures are those of the top ``r20`` with the tile ``r17`` in
+every placement and the constraints of ``ac7ced9``. They repeat, figure for
+figure, the earlier run of setup at SS and hold at FF in ``func`` on the
+same layouts. TT has no figure below 0, and ``shift`` misses only the
+element inputs' hold at FF. Worst port slack per placement over the six
+sessions, in ps, with the corner and mode that gave it:
+
+=========  ===========  ==============================================
+tile       placement    worst port slack
+=========  ===========  ==============================================
+u_tile0    west, MY     setup 29.8 (SS func), hold -3.3 (FF shift)
+u_tile1    west, MY     setup -20.3 (SS func), hold 0.1 (FF shift)
+u_tile2    west, MY     setup -26.9 (SS func), hold 2.4 (FF shift)
+u_tile3    west, MY     setup 64.9 (SS func), hold 4.5 (FF shift)
+u_tile4    east, R0     setup 31.0 (SS func), hold -3.9 (FF shift)
+u_tile5    east, R0     setup -42.0 (SS func), hold -0.3 (FF shift)
+u_tile6    east, R0     setup -36.0 (SS func), hold 2.0 (FF shift)
+u_tile7    east, R0     setup 61.1 (SS func), hold 3.8 (FF shift)
+=========  ===========  ==============================================
 
 By group, over the eight placements:
 
-==================  ================  ===============  ==============================================
-group               worst setup       worst hold       where
-==================  ================  ===============  ==============================================
-reset and scan      -42.0             +28.6            ``u_tile1``, ``u_tile2``, ``u_tile5``, ``u_tile6``
-elements            +187.3            -3.1             ``u_tile0`` and ``u_tile4``
-transmit bus out    +519.2            +30.7
-tone and settings   +104.7            +37.6
-scan outputs        +184.0            +21.2
-partial sums        +445.2            +18.7
-correlator, errors  +267.5            +17.5
-write port          +251.8            +56.5
-transmit bus in     +502.8            +25.4
-column ends in      +104.6            +28.4            both strips
-column ends out     +249.6            +26.2            both strips
-==================  ================  ===============  ==============================================
+==================  ==============================  ==============================
+group               worst setup                     worst hold
+==================  ==============================  ==============================
+elements            +187.3 (``u_tile3``, SS func)   -3.9 (``u_tile4``, FF shift)
+write port          +251.8 (``u_tile7``, SS func)   +56.5 (``u_tile3``, FF func)
+tone and settings   +104.7 (``u_tile7``, SS func)   +37.6 (``u_tile0``, FF func)
+reset and scan      -42.0 (``u_tile5``, SS func)    +27.8 (``u_tile7``, FF shift)
+scan outputs        +184.0 (``u_tile5``, SS func)   +21.2 (``u_tile3``, FF func)
+partial sums        +445.2 (``u_tile3``, SS func)   +18.7 (``u_tile0``, FF func)
+correlator, errors  +267.5 (``u_tile7``, SS func)   +17.5 (``u_tile2``, FF func)
+transmit bus in     +502.8 (``u_tile3``, SS func)   +25.4 (``u_tile7``, FF func)
+transmit bus out    +519.2 (``u_tile1``, SS func)   +30.7 (``u_tile0``, FF func)
+==================  ==============================  ==============================
 
-Setup misses only in the reset and scan group, in four placements. The
-worst, in ``u_tile5``, ends on the SI pin of a tile chain's first flop,
-which ``func`` still times in one ``clk`` period with ``scan_en`` held at 0,
-while the shift path itself has the 10 ns shift period; the other three
-were not traced one by one. Hold misses by at most 3.1 ps, on the element inputs of the north
-tiles ``u_tile0`` and ``u_tile4``. Inside each tile, flat timing gives setup
-+8.8 to +9.4 ps (the filter's tap products), and in the spine +5.1 ps setup
-and -1.4 ps hold (the steering RAM's ``ce_in``), as the levels' own runs do.
+The top's own ports:
 
-``make flat-timing`` on the signed-off top of run ``r20``, with the same tile,
-gives the same table line for line but for the spine's hold, now +2.2 ps
-(``u_correction.gain_i[27][4]``'s SI): the ECO stage of ``r20`` slowed the
-``ce_in`` path and changed nothing at the tile ports. The "before" column
-stands for ``r20`` as it is.
+==================  ====================  ====================
+group               worst setup           worst hold
+==================  ====================  ====================
+elements            +187.3 (SS func)      -3.9 (FF shift)
+beam output         +263.2 (SS func)      +18.5 (FF func)
+west bus in         +104.6 (SS func)      +28.0 (FF shift)
+east bus in         +116.3 (SS func)      +27.6 (FF shift)
+west bus out        +249.6 (SS func)      +26.2 (FF func)
+east bus out        +251.0 (SS func)      +26.5 (FF func)
+reset and scan in   +102.3 (SS func)      +17.3 (FF shift)
+scan outputs        +203.5 (SS func)      +48.7 (FF func)
+APB in              +889.9 (SS func)      +9.1 (FF func)
+APB out             +4809.7 (SS shift)    +41.4 (FF func)
+==================  ====================  ====================
+
+Causes and changes
+~~~~~~~~~~~~~~~~~~
+
+- **Reset and scan, setup in ``func``.** Every miss ends on the SI pin of a
+  tile chain's first flop in ``u_tile1``, ``u_tile2``, ``u_tile5`` and
+  ``u_tile6``, reached from one of the top's 24 lockup latches by a
+  half-cycle path (the latch opens on the falling edge). The case value of
+  ``scan_en`` does reach the scan mux, since the top drives each tile's
+  ``scan_en`` through buffers only. The tiles' ``scan_en`` pins are untimed
+  constants in the flat run, and all 6,617 SE pins of the tile read 0 in
+  ``func``. The check comes from the cell: ``SDFHx1``'s Liberty has three
+  setup arcs on SI, two conditioned on SE and one with no condition, which
+  times SI at every edge. The cell stores ``(!D & !SE) | (!D & !SI) | (SE &
+  !SI)``, which is ``!D`` with SE at 0, so SI is unobservable in ``func``.
+  Both ``func`` SDCs therefore mark setup on the scan joints as false, and
+  only there: the tile's from ``scan_in``, the top's through the lockup
+  latches' Q. Hold stays checked, and ``shift`` times the same paths at
+  10 ns. The group's real paths, from ``rst_n``, met setup in every
+  placement (worst +29.8 ps in ``u_tile0``), so its budget is unchanged.
+- **Elements, hold.** The element inputs reach the tiles from the top's pins
+  through one port buffer, so the top has no cell of its own to slow, and
+  its own hold margin was +0.03 ps (``r20``). The tile now owns that hold:
+  its minimum input delay on ``elem_*`` is -20 ps in both modes, and its own
+  hold repair adds the delay in every placement. The 20 ps cover the flat
+  miss of 3.9 ps and the 4 to 6 ps by which hold inside a block reads worse
+  flat than alone, with room for a new layout's clock tree. The group's
+  setup (+187.3 ps) keeps its budget.
+- **Other groups.** Setup is at least +104.7 ps and hold at least +17.5 ps in
+  every placement, corner and mode on both sides of the boundary, so these
+  budgets are unchanged. Moving them would gain nothing at either level and
+  would only change the closed tile.
+
+The set is one for ``func`` and ``shift``, with no constraint that depends on
+a placement. The tile ``r21`` and the top ``r22`` are built on it.
+
+After
+~~~~~
+
+The "after" figures are those of the top ``r22`` with the tile ``r21`` in
+every placement and the constraints of ``04c152a``, worst port slack per
+placement over the six sessions, in ps:
+
+=========  ===========  ===============================  ===============================
+tile       placement    before, setup / hold             after, setup / hold
+=========  ===========  ===============================  ===============================
+u_tile0    west, MY     +29.8 / -3.3                     +97.3 / +14.7
+u_tile1    west, MY     -20.3 / +0.1                     +137.3 / -5.6
+u_tile2    west, MY     -26.9 / +2.4                     +118.4 / +10.2
+u_tile3    west, MY     +64.9 / +4.5                     +40.4 / +10.4
+u_tile4    east, R0     +31.0 / -3.9                     +97.5 / +14.6
+u_tile5    east, R0     -42.0 / -0.3                     +140.0 / -7.3
+u_tile6    east, R0     -36.0 / +2.0                     +117.5 / +11.0
+u_tile7    east, R0     +61.1 / +3.8                     +44.9 / +10.4
+=========  ===========  ===============================  ===============================
+
+Per group, over the eight placements (corner and mode of the worst):
+
+==================  ==========================  ==========================  ==========================  ==========================
+group               setup before                setup after                 hold before                 hold after
+==================  ==========================  ==========================  ==========================  ==========================
+elements            +187.3 (u_tile3, SS func)   +113.8 (u_tile4, SS func)   -3.9 (u_tile4, FF shift)    -7.3 (u_tile5, FF shift)
+write port          +251.8 (u_tile7, SS func)   +231.1 (u_tile7, SS func)   +56.5 (u_tile3, FF func)    +41.3 (u_tile1, FF func)
+tone and settings   +104.7 (u_tile7, SS func)   +128.0 (u_tile3, SS func)   +37.6 (u_tile0, FF func)    +48.2 (u_tile1, FF func)
+reset and scan      -42.0 (u_tile5, SS func)    +40.4 (u_tile3, SS func)    +27.8 (u_tile7, FF shift)   +20.3 (u_tile7, FF func)
+scan outputs        +184.0 (u_tile5, SS func)   +156.0 (u_tile5, SS func)   +21.2 (u_tile3, FF func)    +24.1 (u_tile7, FF func)
+partial sums        +445.2 (u_tile3, SS func)   +451.6 (u_tile3, SS func)   +18.7 (u_tile0, FF func)    +19.8 (u_tile0, FF func)
+correlator, errors  +267.5 (u_tile7, SS func)   +267.5 (u_tile3, SS func)   +17.5 (u_tile2, FF func)    +17.0 (u_tile2, FF func)
+transmit bus in     +502.8 (u_tile3, SS func)   +498.2 (u_tile4, SS func)   +25.4 (u_tile7, FF func)    +21.1 (u_tile3, FF func)
+transmit bus out    +519.2 (u_tile1, SS func)   +498.2 (u_tile5, SS func)   +30.7 (u_tile0, FF func)    +20.8 (u_tile0, FF func)
+==================  ==========================  ==========================  ==========================  ==========================
+
+The top's own ports:
+
+==================  ==================  ==================  ==================  ==================
+group               setup before        setup after         hold before         hold after
+==================  ==================  ==================  ==================  ==================
+elements            +187.3 (SS func)    +113.8 (SS func)    -3.9 (FF shift)     -7.3 (FF shift)
+beam output         +263.2 (SS func)    +267.5 (SS func)    +18.5 (FF func)     +23.9 (FF func)
+west bus in         +104.6 (SS func)    +141.0 (SS func)    +28.0 (FF shift)    +27.4 (FF shift)
+east bus in         +116.3 (SS func)    +159.8 (SS func)    +27.6 (FF shift)    +24.5 (FF shift)
+west bus out        +249.6 (SS func)    +261.2 (SS func)    +26.2 (FF func)     +22.3 (FF func)
+east bus out        +251.0 (SS func)    +286.4 (SS func)    +26.5 (FF func)     +25.9 (FF func)
+reset and scan in   +102.3 (SS func)    +112.6 (SS func)    +17.3 (FF shift)    +5.3 (SS shift)
+scan outputs        +203.5 (SS func)    +220.4 (SS func)    +48.7 (FF func)     +47.5 (FF func)
+APB in              +889.9 (SS func)    +888.7 (SS func)    +9.1 (FF func)      +9.2 (FF func)
+APB out             +4809.7 (SS shift)  +4809.1 (SS shift)  +41.4 (FF func)     +42.6 (FF func)
+==================  ==================  ==================  ==================  ==================
+
+Every figure is at least 0 except the element inputs' hold in row 1
+(``u_tile1`` -5.6 ps, ``u_tile5`` -7.3 ps, at FF in both modes), and the
+tiles' internal paths keep +3.0 ps of hold or more. The reset-and-scan
+group now meets setup by +40.4 ps. The row-1 misses do not come from the
+budget: the routed clock tree of ``r22`` reaches row 1's tiles about 20 ps
+after the spine's register mean at FF, which uses the tile's 20 ps, while
+the other rows sit within 5 ps of it (``runs/r22_top_rebudget.rst``). That
+is fixed in the top's implementation, by the hold-repair stage of run
+``r23``.

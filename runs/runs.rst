@@ -30,6 +30,8 @@ r17    tile   rebuilt, GDS        +4.6       0           +2.3       0         0 
 r18    top    routed, GDS         +5.6       0           -6.6       0         0      148,266      9ef7fdc    r18_top_read_port.rst
 r19    top    ECO again, GDS      met        0           -1.4       0         0      148,266      dbbd650    r19_top_swap_eco.rst
 r20    top    ECO again, GDS      +5.1       0           +0.03      0         0      148,266      2ef86bc    r20_top_hold_walk.rst
+r21    tile   rebudget, GDS       +7.6       0           +3.0       0         0      9,825        43727fa    r21_tile_rebudget.rst
+r22    top    rebudget, GDS       +5.7       0           -2.5       0         0      148,232      43727fa    r22_top_rebudget.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -54,4 +56,4 @@ thread counts, with the same figures at every stage and at sign-off. The ``r18``
 ECO stage had left 179 nets without detailed wires. The ``r19`` figures are a partial sign-off run's on the routed top of ``r18``
 with the ECO stage of ``dbbd650``; its later full run gave SIGNOFF OPEN with
 only that hold miss. The ``r20`` figures are its full sign-off run's
-(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. The ``r21`` figures are sign-off's. The ``r22`` figures are a sign-off run's that was stopped after its slack check failed on hold (``runs/r22_top_rebudget.rst``). Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

@@ -12,7 +12,7 @@ the calibration loop, the SECDED steering-weight store and the APB4 port
 
 ![Routed tile](doc/images/dbf_tile_routed.png)
 
-The routed tile (run `r13`, rebuilt as `r17`): spine edge west, element inputs east, the
+The routed tile (run `r21`): spine edge west, element inputs east, the
 history RAM in the north-east corner, the two weight RAMs west of the
 transmit-bus band on the centre line, and the reorder and coefficient RAMs
 east of it, each memory under its own dense M5 straps.
@@ -26,67 +26,74 @@ databases.
 
 ## Status
 
-Both levels pass their sign-off: `signoff run` gives **SIGNOFF PASS
-dbf_tile** (runs `r16` and `r17`) and **SIGNOFF PASS dbf_top** (run `r20`),
-each in `func` and `shift` at SS, TT and FF. Both also pass the release
-bars (`signoff run --release`, commit `39232ce`). `signoff/pending` still
-is empty: the planned sizes are now those of the locked limits. The top's hold margin at FF is +0.03 ps, on element inputs
-that the rebudget has yet to move (see Open). The RTL was frozen at
-`c19fbe8` and changed once after freeze, at `3c13377`, for a reason from a
-sign-off report (see RTL freeze).
+The port budgets were set once more from flat timing, and both levels were
+built again on the one rebudgeted constraint set (`04c152a`), at 12 threads,
+by `make signoff`:
 
-- **Tile.** Run `r17` rebuilt the tile from an empty build folder at the
-  thread counts of `r13` and `r16` and repeated their figures at every stage.
-  Its full `signoff run` with `--record` passed all 28 checks and left
-  `runs/signoff.csv` unchanged. Setup +4.60 ps at SS and hold +2.28 ps at FF
-  after extraction, IR drop 0.422% on VDD and 0.442% on VSS against 0.5%.
-- **Top.** Run `r20` (RTL of `3c13377`, tile of `r17`) is the routed top of
-  `r18` with the ECO stage of `2ef86bc` run again: its hold walk now reaches
-  the launching register, and slowed the one miss of `r19` (the steering
-  RAM's `ce_in`, -1.4 ps) to a pass. Its full `signoff run` with `--record`
-  passed all 29 checks: setup +5.1 ps at SS, hold +0.03 ps at FF, IR drop
-  2.04% on VDD and 1.87% on VSS against 2.5%, 0 routing violations, 0 judged
-  DRC markers on 375 of 1,872 windows, `lvs`, `equiv`, `gatesim` and `power`
-  (516.08 mW) met (`runs/r20_top_hold_walk.rst`). The full run on `r19`
-  before it gave SIGNOFF OPEN with only that hold miss open.
+- **Tile `r21`: SIGNOFF PASS dbf_tile**, 28 checks, in `func` and `shift` at
+  SS, TT and FF. Setup +7.63 ps at SS, hold +3.01 ps at FF, IR drop 0.442%
+  against 0.5%, 61.14 mW (`runs/r21_tile_rebudget.rst`).
+- **Top `r22`: not signed off.** Built to GDS on the tile's views; its sign-off
+  failed only on hold, by 2.5 ps at FF on two element inputs of row 1
+  (`u_tile5/elem_valid[2]`) and by 1.7 ps at SS on one scan input
+  (`scan_in[8]` to `west_south[103]`), and was stopped after 25 of its
+  checks (`runs/r22_top_rebudget.rst`). Setup met at every corner. The
+  routed tree reaches row 1 about 20 ps late, which uses the element inputs'
+  tile-side hold.
+- **Top `r23`:** the new hold-repair stage (`5_5_hold_eco`) on `r22`'s
+  routed database inserts 35 delay cells and routes them again; its run and
+  sign-off are in progress and not yet recorded. The top is therefore not
+  signed off on the rebudgeted set. Its last sign-off, **SIGNOFF PASS
+  dbf_top** on run `r20` (first budget), is kept in its record.
+
+The rebudget removed every flat miss in the reset-and-scan group: SI of a
+chain's first flop is unobservable in `func` (SE is held at 0), but
+`SDFHx1`'s Liberty keeps an unconditioned setup arc on it, so both `func`
+SDCs now mark setup on the scan joints as false there, with the proof in
+the SDC and the budget record. The element inputs' hold moved into the
+tile (minimum input delay -20 ps). Flat timing now runs at SS, TT and FF
+in `func` and `shift`; on `r22` with `r21` every figure is at least 0 but
+row 1's element-input hold (-7.3 ps in `u_tile5`, -5.6 ps in `u_tile1`),
+the same cause as the top's own miss. The earlier sign-offs of the first budget,
+tile `r17` and top `r20` with their release runs on `39232ce`, are kept in
+their run records. `signoff/pending` is empty.
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`): the tile's from `r17` on commit `9ef7fdc`, the top's
-from `r20`, whose database comes from the flow of `2ef86bc` and whose
-sign-off ran on `445f800` with the hold row taken off the pending list (the
-commit that records the run). CI (`.ci/run`) passed in full on `22a134b`,
-in a fresh clone with an empty HOME: 13 steps, none failed, 972 s beside a
-flat-timing run.
+in `runs/runs.rst`). The flow and constraints of `r21` and `r22` are those
+of `43727fa`; the sign-off runs were made in a clean checkout of that
+commit. CI (`.ci/run`) last passed in full on `22a134b` (13 steps, 972 s);
+the proofs joined its top lane on `17f6dff` and CI has not run since.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | +2.0 ps | r13 |
 | clk, top, after placement, SS | WNS >= -47 ps | +0.1 ps | r18, flow SDC |
-| setup, tile, extracted, SS | >= 0 | +4.6 ps | sign-off, r17 |
-| hold, tile, extracted, every corner | >= 0 | +2.3 ps at FF | sign-off, r17 |
-| slew, tile | 320 ps | met | sign-off, r17 |
-| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r17 |
-| static IR drop, tile | 0.5% | 0.422% VDD, 0.442% VSS | sign-off, r17 |
-| setup, top, extracted, SS | >= 0 | +5.1 ps | sign-off, r20 |
-| hold, top, extracted, every corner | >= 0 | +0.03 ps at FF, +8.5 ps at TT | sign-off, r20 |
-| slew, top | 320 ps | 316.4 ps worst, at SS | sign-off, r20 |
+| setup, tile, extracted, SS | >= 0 | +7.6 ps | sign-off, r21 |
+| hold, tile, extracted, every corner | >= 0 | +3.0 ps at FF | sign-off, r21 |
+| slew, tile | 320 ps | met | sign-off, r21 |
+| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r21 |
+| static IR drop, tile | 0.5% | 0.442% (worse net) | sign-off, r21 |
+| setup, top, extracted, SS | >= 0 | met at every corner (+5.65 ps at the final stage, flow SDC) | sign-off, r22 |
+| hold, top, extracted, every corner | >= 0 | **-2.5 ps at FF, -1.7 ps at SS** (open; +0.03 ps at FF on r20) | sign-off, r22 |
+| slew, top | 320 ps | met | sign-off, r22 (`electrical`); 316.4 ps worst on r20 |
 | routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r18; sign-off, r20 |
-| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | sign-off, r20 |
+| static IR drop, top | 2.5% | met (`ir`); 2.04% VDD, 1.87% VSS on r20 | sign-off, r22; r20 |
 | column-end and beam registers around the mean clock arrival | within 47 ps | strips 6.9 / 9.0 / 12.2 ps, beam 1.0 / 10.0 / 15.6 ps at SS / TT / FF (farthest register) | r20, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench on `3c13377`, and the r20 netlist |
-| partial-sum register to beam output | at most 7 cycles | 6 register stages for every tile | `check-targets`, r17 and r20 netlists |
-| tile outline and start utilization | 1.6:1, 52% | 165.19 x 103.14 um core (1.602), 52.0% | `check-targets`, r17 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r22 |
+| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r22 |
+| tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.0%, 17,037.3 um2 | `check-targets`, r17; sign-off, r21 |
 | channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r20 |
 | bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r20 |
 | SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r20 |
 | tile size | planned 46,000 cells (first estimate 27,000) | 45,906 synthesized | r17 |
 | spine size | planned 54,400 cells (first estimate 18,000) | 54,377 synthesized (54,368 by sign-off's count) | r18 |
 | RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
-| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off, r17 |
+| mutants, tile | 26 of 30, 14 of 20 | 100%, control 90% | sign-off, r21 |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r20 |
-| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS | r17, r20 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS; top FAIL on hold (PASS on the first budget, r20) | r21, r22 (r20) |
+| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | all but row 1's element-input hold, -7.3 ps (`u_tile5`) | `make flat-timing`, r22 with r21 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -112,86 +119,99 @@ Changes after freeze:
 
 Closed:
 
-- Specification, interface description, design-review table and budget
-  record (`doc/`).
+- Specification, interface description, design-review table, budget record
+  with the rebudget's before and after columns, and the integration notes
+  (`doc/`).
 - Bit-accurate reference model with self-checks (`model/`).
 - RTL of both levels at full size (`rtl/`), frozen, one change after freeze.
-- Testbenches of both levels (`tb/`). `signoff run --only
-  lock,design,bench,coverage,mutants` passes at both levels, as do the full
-  runs of `r17` and `r20`, and coverage is in CI. The surviving mutants are listed below.
-- The tile, signed off: **SIGNOFF PASS dbf_tile** on run `r17`, its back
-  end to GDS and views, one corner a session, with an ECO stage (`5_4_eco`)
-  and a grid ECO stage (`5_5_grid_eco`). The flow repeats its figures from
-  an empty build folder at fixed thread counts.
-- The top, signed off: **SIGNOFF PASS dbf_top** on run `r20`, its back end
-  to GDS on the tile's views: port buffers, a clock tree balanced to the
-  tile's insertion, a grid above M7 on the tiles' pins and the bump grid,
-  routing with no marker, an ECO stage that balances the tree on extracted
-  wires and repairs setup, hold and slew by threshold swaps alone, fill with
-  every threshold voltage, the GDS merged with the tile's, and the clock
-  arrivals of the column-end and beam registers at SS, TT and FF
-  (`make top-arrivals`).
-- Own checks, each seen to fail on a bad input:
-  - a four-state reset run at each level (top on `3c13377`);
-  - the scan shift through the tile's four chains on its final database
-    (`r17`: 4 chains, 6,602 flops);
-  - the scan shift through the top's twelve chains, 60,339 flops and 24
-    lockup latches, on the final database of run `r20`;
-  - the floorplan check;
-  - flat timing with `read_spef -path` for each tile, on the final netlists
-    of `r19` and of `r20` with the tile of `r17`, in all eight placements
-    (`doc/budget.rst`);
-  - the plan's targets that `signoff` does not measure (`check-targets`); on
-    `r17` and `r20` it passes every target, the top's IR-drop share taken
-    from the sign-off run of `r20`.
-- `make signoff` runs every level to GDS, both sign-off runs and the own
-  checks (not yet in one go; see Open).
-- The release bars, on commit `39232ce`: `signoff run --release` gives
-  **SIGNOFF PASS dbf_tile** (29 checks, its `record` check matching all 15
-  recorded figures; `runs/r17_tile_rebuild.rst`) and **SIGNOFF PASS
-  dbf_top** (30 checks, 22 of 22 figures; `runs/r20_top_hold_walk.rst`).
+- Testbenches of both levels (`tb/`), coverage in CI. The partial-sum to
+  beam latency is measured at the ports (6 cycles for every tile), from the
+  tile bench's element-to-psum constant (225 edges) and the top bench's
+  element-to-beam time. The tile bench checks what `corr_*` hold between
+  bursts.
+- Proofs of the six mutants that survive sign-off's mutant runs (tile 104
+  and 110, top 0, 90, 105 and 109), kept in `tests/proofs/` and run by
+  `make proofs` (about 9 minutes; top 105 by k-induction on a written
+  invariant), each seen to fail on a weakened limit or a real fault.
+- The rebudget (`doc/budget.rst`): the reset-and-scan misses traced to the
+  unconditioned SI arc and closed by a proved `func`-only exception, the
+  element inputs' hold moved into the tile. One set serves `func`, `shift`
+  and all eight placements.
+- The tile on that set, **SIGNOFF PASS dbf_tile** on run `r21`, its back
+  end to GDS and views, one corner a session, with an ECO stage and a grid
+  ECO stage. The flow repeats its figures at a fixed thread count (`r17`
+  against `r13` and `r16`).
+- The top's flow to GDS on the tile's views: port buffers, a clock tree
+  balanced to the tile's insertion, a grid above M7 on the tiles' pins and
+  the bump grid, routing with no marker, an ECO stage that balances the
+  tree on extracted wires and repairs setup, hold and slew by threshold
+  swaps, a hold-repair stage that inserts delay cells and routes them
+  (`5_5_hold_eco`, new), fill with every threshold voltage, the GDS merged
+  with the tile's, and the clock arrivals of the column-end and beam
+  registers at SS, TT and FF (`make top-arrivals`, sharing its table code
+  with the stages). The ECO log's -1,640.9 ps was a worst-slack read at an
+  SE pin whose path has +8,295 ps; the stages now take the worst slack from
+  the paths.
+- Own checks, each seen to fail on a bad input: a four-state reset run at
+  each level; the scan shift through the tile's four chains (`r21`) and the
+  top's twelve chains; the floorplan check; flat timing at SS, TT and FF in
+  `func` and `shift`, setup and hold, in all eight placements with the
+  top's own ports and the column ends; the plan's targets that `signoff`
+  does not measure (`check-targets`); the per-unit size breakdown
+  (`make size-breakdown`); the hand-off check (`make handoff-check`).
+- Planned sizes: 46,000 cells a tile and 54,400 for the top, the corrected
+  figures of the locked limits, with the per-unit breakdown in the plan.
+- `make signoff` runs the tile's layout, then the tile's sign-off beside the
+  top's layout, then the top's sign-off beside the own checks.
 - CI in three lanes side by side (function checks, the tile's physical
-  checks, the top's synthesis), under the aim of 20 minutes: 13 steps in
-  972 s on `22a134b` in a fresh clone with an empty HOME (23.5 minutes on
-  `ee685a5`, 943 s on the landing of `a8fd819`).
+  checks, the top's synthesis and the proofs), 13 steps in 972 s on
+  `22a134b` in a fresh clone with an empty HOME, before the proofs joined.
 
-Open (the cell counts also in `signoff/pending`):
+Open:
 
-- **Top hold margin.** Hold at FF passes by +0.03 ps, on the element input
-  `elem_q[225]` of `u_tile4`. In the ECO stage's second pass, 162 element
-  inputs of six tiles (most of them of `u_tile0` and `u_tile4`) were under
-  2 ps with no cell left that the stage could slow, and flat timing puts
-  the same group at -3.1 ps inside the tiles. The fix belongs to the
-  rebudget.
-- **Rebudget.** Flat timing on `r19` with the tile of `r17` (the budget
-  record's "before" column) misses setup only in the tiles' reset and scan
-  group, worst -42.0 ps in `u_tile5` on a chain's first SI in `func`, and
-  hold by at most 3.1 ps on element inputs of `u_tile0` and `u_tile4`. The
-  rebudget itself is not done. Flat timing on `r20` gives the same tile
-  figures; only the spine's hold moved, from -1.4 to +2.2 ps.
-- **`make signoff` in one go.** Its steps have each run, on the runs named
-  above, but never as one command from an empty build folder. At the
-  pinned thread counts the steps add up to about seven hours (tile to views
-  2.2 h, tile sign-off 0.4 h, top to GDS 2 h, top sign-off 1.4 h, own checks
-  about 1 h), more than fits between two stops of the build machine.
-- **Surviving mutants.** Tile 104 and 110 and top 0, 90, 105 and 109 change
-  nothing at the ports that the benches can see. Each was shown equivalent
-  in a scratch proof (a miter of the original and mutated module, proved
-  with ABC's `pdr` or `dprove` under the input limits that the design
-  guarantees; top 0 by arithmetic alone). The proofs are not kept in the
-  repository. Top 109 could be killed at the tile level if the interface
-  description said what `corr_i` holds between bursts.
+- **Top sign-off on the rebudgeted set.** The top `r22` fails hold by 2.5 ps at
+  FF (row 1's element inputs) and 1.7 ps at SS (one scan input), and flat
+  timing shows the same row-1 miss (-7.3 ps). Run `r23` repairs both with
+  delay cells on the routed database; its sign-off and flat timing are not
+  yet done. Until they pass, the rebudget's last step, both levels signed
+  off on one set, is open.
+- **`make signoff` in one go, within 5 hours.** The run of `43727fa`
+  started from the built tile, so it is not from an empty build folder, and
+  its top sign-off step was stopped once the top's hold was known to fail
+  (`runs/r22_top_rebudget.rst`). Its step times give the critical path from
+  empty at the reference thread counts: tile synthesis 0.1 h, tile layout
+  to views 1.9 h (the ECO stage's routing of 38 nets took 30 minutes of
+  it), top layout 2.2 h (detailed routing 1 h even at 12 threads), the
+  hold-repair stage about 0.5 h, top sign-off about 1.5 h and the plan
+  targets 0.25 h, about 6.4 hours, over the 5 hours asked. The tile's
+  sign-off (43 minutes at 3 threads) and the own checks already run beside
+  the top's steps.
+- **Row-1 clock after routing.** The routed tree of `r22` delivered the clock
+  to row 1 41 ps after the register mean at SS (20 ps in `r20`), with the
+  branch buffers already at SLVT; the hold-repair stage now covers the
+  element inputs that this leaves short, but the cause, the branch's routed
+  wires, is not traced.
 - **Row drives merged in synthesis.** The top's four row drives hold
   equal registers, and the flat synthesis keeps one set of them (417 flops
   fewer than with the units kept), so all eight tiles are driven from the
   same registers except `wr_valid`. The routed top meets timing with it,
   but the per-row copies that the RTL describes do not reach the layout.
+- **Hand-off views.** `handoff/` was generated from tile `r17` and top `r20`;
+  it is regenerated once the top signs off on the rebudgeted set.
+- **Memory kill.** The hold-repair stage's detailed routing takes about
+  24 GB; beside the top's sign-off and two flat-timing sessions it was
+  killed by the kernel (run `r23`, first try). It ran again once the top's
+  sign-off of `r22` had been stopped.
+- **Plan targets on `r22`.** `check-targets` passed every target on `r22`,
+  but took the top's IR-drop share from the last top sign-off that
+  finished (the release run of `r20`), since that of `r22` was stopped.
 
 ## Use
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys
-with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
+with `read_slang`, SymbiYosys with ABC and Yices (the proofs), OpenSTA,
+Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
@@ -207,8 +227,11 @@ with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-arrivals` | clock arrivals of the final top at SS, TT and FF |
 | `make signoff` | every level to GDS, `signoff run` at each level, and the own checks |
 | `make check-scan-tile`, `make check-scan-top` | scan shift through every chain |
-| `make flat-timing` | both levels timed flat in OpenSTA at SS and FF |
+| `make flat-timing` | both levels timed flat in OpenSTA at SS, TT and FF, `func` and `shift` |
 | `make check-targets` | the plan's targets that `signoff` does not measure |
 | `make pictures` | the layout pictures in `doc/images/` from the routed databases |
+| `make proofs` | equivalence proofs of the mutants that survive sign-off |
+| `make size-breakdown` | cells, area and flops by unit at both levels |
+| `make handoff`, `make handoff-check` | the hand-off views in `handoff/` and their check |
 
 The build folder `build/` is made by the flow and is never committed.
