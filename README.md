@@ -61,8 +61,10 @@ their run records. `signoff/pending` is empty.
 Figures come from the runs named in the table (records in `runs/`, commits
 in `runs/runs.rst`). The flow and constraints of `r21` and `r22` are those
 of `43727fa`; the sign-off runs were made in a clean checkout of that
-commit. CI (`.ci/run`) last passed in full on `22a134b` (13 steps, 972 s);
-the proofs joined its top lane on `17f6dff` and CI has not run since.
+commit. CI (`.ci/run`) last passed in full on `22a134b` (13 steps, 972 s).
+The proofs joined its top lane on `17f6dff`; `make proofs proofs-fault`
+passed in a fresh clone of `a636422` with an empty HOME (all six
+equivalent, the fault not equivalent), but the full CI has not run since.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -172,8 +174,11 @@ Open:
 - **Top sign-off on the rebudgeted set.** The top `r22` fails hold by 2.5 ps at
   FF (row 1's element inputs) and 1.7 ps at SS (one scan input), and flat
   timing shows the same row-1 miss (-7.3 ps). Run `r23` repairs both with
-  delay cells on the routed database; its sign-off and flat timing are not
-  yet done. Until they pass, the rebudget's last step, both levels signed
+  delay cells on the routed database (35 cells on 70 nets); its detailed
+  routing stopped once on a pin without an access point (DRT-1231 on
+  `u_bridge_clk.command_address[9]`), took that net's wires off and started
+  again, and had not finished when this was written. Its sign-off and flat
+  timing are not done. Until they pass, the rebudget's last step, both levels signed
   off on one set, is open.
 - **`make signoff` in one go, within 5 hours.** The run of `43727fa`
   started from the built tile, so it is not from an empty build folder, and
