@@ -84,3 +84,25 @@ Setup passed at every corner. The bench's logs print the figures of the new
 goals: ``psum_beam_latency_cycles 6`` in all eight runs and
 ``tx_west_latency_cycles 10`` and ``tx_east_latency_cycles 10`` in the
 workload run. The goals check itself was not reached.
+
+Hold-repair run ``r23``
+-----------------------
+
+``make top-gds top-arrivals TOP_BUILD=build/dbf_top_r23`` on a copy of this
+run's folder ran only the new stage and those after it. ``repair_timing
+-hold`` found 35 endpoints and inserted 35 delay cells (70 nets to route
+again). The first try (4 threads) was killed by the kernel at 23.4 GB beside
+this run's sign-off and two flat-timing sessions. The second (12 threads)
+stopped in its detailed routing's second iteration on DRT-1231 at
+``u_bridge_clk.command_address[9]``'s SI, a net the repair had not touched;
+the stage took that net's wires off and routed again, which then stayed at
+64 markers through 13 stubborn-tiles iterations, and the run was stopped
+after 4,752 s. All 64 are M1 and M2 spacing to the supply rails, spread over
+the strips and the spine::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0_clkroot_row0_out
+        bbox = (185.5620, 416.8530) - (185.5980, 416.8710) on Layer M1
+
+Their spread says the stage's incremental route changes wires far from the
+new cells; the cause is not traced.

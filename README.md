@@ -41,9 +41,9 @@ by `make signoff`:
   routed tree reaches row 1 about 20 ps late, which uses the element inputs'
   tile-side hold.
 - **Top `r23`:** the new hold-repair stage (`5_5_hold_eco`) on `r22`'s
-  routed database inserts 35 delay cells and routes them again; its run and
-  sign-off are in progress and not yet recorded. The top is therefore not
-  signed off on the rebudgeted set. Its last sign-off, **SIGNOFF PASS
+  routed database inserted 35 delay cells, but its detailed routing did not
+  converge (64 spacing markers) and the run was stopped (see Open). The top
+  is therefore not signed off on the rebudgeted set. Its last sign-off, **SIGNOFF PASS
   dbf_top** on run `r20` (first budget), is kept in its record.
 
 The rebudget removed every flat miss in the reset-and-scan group: SI of a
@@ -173,12 +173,15 @@ Open:
 
 - **Top sign-off on the rebudgeted set.** The top `r22` fails hold by 2.5 ps at
   FF (row 1's element inputs) and 1.7 ps at SS (one scan input), and flat
-  timing shows the same row-1 miss (-7.3 ps). Run `r23` repairs both with
-  delay cells on the routed database (35 cells on 70 nets); its detailed
+  timing shows the same row-1 miss (-7.3 ps). Run `r23` tried to repair both with
+  delay cells on the routed database (35 cells on 70 nets). Its detailed
   routing stopped once on a pin without an access point (DRT-1231 on
-  `u_bridge_clk.command_address[9]`), took that net's wires off and started
-  again, and had not finished when this was written. Its sign-off and flat
-  timing are not done. Until they pass, the rebudget's last step, both levels signed
+  `u_bridge_clk.command_address[9]`), took that net's wires off, started
+  again and then stayed at 64 markers through 13 of its last iterations,
+  so it was stopped. The markers are all M1 and M2 spacing to the supply
+  rails, spread over the strips and the spine far from the new cells, so
+  the stage's incremental route disturbs wires it should keep; this is not
+  traced yet. The top is not signed off on the rebudgeted set. Until they pass, the rebudget's last step, both levels signed
   off on one set, is open.
 - **`make signoff` in one go, within 5 hours.** The run of `43727fa`
   started from the built tile, so it is not from an empty build folder, and
