@@ -66,7 +66,9 @@ function-top:
 	  --out build/signoff/function_top
 
 # SIGN-OFF, EARLY
-early-tile: $(TILE_BUILD)/3_1_global_place.odb
+# The tile's early run reads the placed database once the scan chains are stitched, since the
+# func SDC's scan_in exception has no path before that.
+early-tile: $(TILE_BUILD)/3_2_scan_stitch.odb
 	signoff run signoff/dbf_tile.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/early_tile
 
 early-top: $(TOP_BUILD)/1_synth.v
