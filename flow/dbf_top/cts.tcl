@@ -284,7 +284,7 @@ set_propagated_clock [all_clocks]
 # BALANCE
 # The tap trees differ in depth, and a tile pin hangs right on its tap. A tile's registers
 # lie its own insertion delay behind its pin, so each tile pin is balanced to the register
-# target less that delay. The register target is the later of the latest group's mean and
+# target less that delay, the eight tiles by one common count. The register target is the later of the latest group's mean and
 # the latest tile pin plus the insertion, both before balancing. Each early group and tile
 # gets delay buffers ahead of its root until its mean arrival at SS is within half a buffer
 # (13 ps) of its own target. The targets stay fixed, because a group that overshoots would
@@ -351,11 +351,20 @@ for {set round 1} {$round <= 8} {incr round} {
     set target [expr {max($latest, $latest_tile + $tile_delay)}]
     puts [format "balance target: registers %.1f ps, tile pins %.1f ps" $target [expr {$target - $tile_delay}]]
   }
+  # The eight tile pins hang on equal branches, which the routed tree delivers within 2 ps of
+  # each other, while the placement estimate spreads them by 20 ps. Run r22 gave row 1's two
+  # tiles a delay buffer on that estimate and reached them 24 ps after the other six once
+  # routed. The tiles therefore take one count of delay buffers, from their mean.
+  set tile_means [dict values [dict filter $means key clktile_*]]
+  set tile_early [expr {$target - $tile_delay - [tcl::mathop::+ {*}$tile_means] / [llength $tile_means]}]
   set inserted 0
   dict for {root mean} $means {
     set goal [expr {$root in $register_roots ? $target : $target - $tile_delay}]
     set early [expr {$goal - $mean}]
     puts [format "balance round %d: %-36s mean %6.1f ps, %6.1f ps early" $round $root $mean $early]
+    if {$root ni $register_roots} {
+      set early $tile_early
+    }
     for {set count 0} {$count < max(0, round($early / $delay_step))} {incr count} {
       set input [[$block findInst $root] findITerm A]
       lassign [[$block findInst $root] getLocation] x y

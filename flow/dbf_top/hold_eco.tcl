@@ -7,6 +7,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Hold misses that the threshold swaps of the ECO stage could not reach get delay cells here:
 # element inputs of tiles whose clock the routed tree delivers late, where the port buffer is
 # the only cell of the top on the path, and scan inputs already at their slowest threshold.
+file delete -force $build/reports/5_5_hold_eco_drc.rpt
 remove_fillers
 set cell_count [llength [$block getInsts]]
 
@@ -123,9 +124,10 @@ foreach net [$block getNets] {
 puts "non-default rule dropped from $ndr_nets routed clock nets"
 
 # DETAILED ROUTE
+# With nothing changed there is nothing to route, and the stage only fills again.
 # DRT-1231 (a pin without an access point) can stop the router on a net that the repair did
 # not touch. That net loses its wires and the router runs again.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt [expr {[dict size $touched] ? 1 : 4}]} {$attempt <= 3} {incr attempt} {
   set failed [catch {tee -variable route_log \
     [list detailed_route -output_drc $build/reports/5_5_hold_eco_drc.rpt -verbose 1]} message]
   if {!$failed} {
