@@ -203,26 +203,26 @@ Causes and changes
   would only change the closed tile.
 
 The set is one for ``func`` and ``shift``, with no constraint that depends on
-a placement. The tile ``r21`` and the top ``r22`` are built on it.
+a placement. The tile ``r21`` and the tops ``r22`` and ``r25`` are built on it.
 
 After
 ~~~~~
 
-The "after" figures are those of the top ``r22`` with the tile ``r21`` in
+The "after" figures are those of the top ``r25`` with the tile ``r21`` in
 every placement and the constraints of ``04c152a``, worst port slack per
 placement over the six sessions, in ps:
 
 =========  ===========  ===============================  ===============================
 tile       placement    before, setup / hold             after, setup / hold
 =========  ===========  ===============================  ===============================
-u_tile0    west, MY     +29.8 / -3.3                     +97.3 / +14.7
-u_tile1    west, MY     -20.3 / +0.1                     +137.3 / -5.6
-u_tile2    west, MY     -26.9 / +2.4                     +118.4 / +10.2
-u_tile3    west, MY     +64.9 / +4.5                     +40.4 / +10.4
-u_tile4    east, R0     +31.0 / -3.9                     +97.5 / +14.6
-u_tile5    east, R0     -42.0 / -0.3                     +140.0 / -7.3
-u_tile6    east, R0     -36.0 / +2.0                     +117.5 / +11.0
-u_tile7    east, R0     +61.1 / +3.8                     +44.9 / +10.4
+u_tile0    west, MY     +29.8 / -3.3                     +97.4 / +12.9
+u_tile1    west, MY     -20.3 / +0.1                     +118.4 / +11.4
+u_tile2    west, MY     -26.9 / +2.4                     +119.0 / +9.4
+u_tile3    west, MY     +64.9 / +4.5                     +48.9 / +6.6
+u_tile4    east, R0     +31.0 / -3.9                     +96.6 / +12.9
+u_tile5    east, R0     -42.0 / -0.3                     +119.1 / +11.0
+u_tile6    east, R0     -36.0 / +2.0                     +119.1 / +10.2
+u_tile7    east, R0     +61.1 / +3.8                     +54.9 / +4.8
 =========  ===========  ===============================  ===============================
 
 Per group, over the eight placements (corner and mode of the worst):
@@ -230,15 +230,15 @@ Per group, over the eight placements (corner and mode of the worst):
 ==================  ==========================  ==========================  ==========================  ==========================
 group               setup before                setup after                 hold before                 hold after
 ==================  ==========================  ==========================  ==========================  ==========================
-elements            +187.3 (u_tile3, SS func)   +113.8 (u_tile4, SS func)   -3.9 (u_tile4, FF shift)    -7.3 (u_tile5, FF shift)
-write port          +251.8 (u_tile7, SS func)   +231.1 (u_tile7, SS func)   +56.5 (u_tile3, FF func)    +41.3 (u_tile1, FF func)
-tone and settings   +104.7 (u_tile7, SS func)   +128.0 (u_tile3, SS func)   +37.6 (u_tile0, FF func)    +48.2 (u_tile1, FF func)
-reset and scan      -42.0 (u_tile5, SS func)    +40.4 (u_tile3, SS func)    +27.8 (u_tile7, FF shift)   +20.3 (u_tile7, FF func)
-scan outputs        +184.0 (u_tile5, SS func)   +156.0 (u_tile5, SS func)   +21.2 (u_tile3, FF func)    +24.1 (u_tile7, FF func)
-partial sums        +445.2 (u_tile3, SS func)   +451.6 (u_tile3, SS func)   +18.7 (u_tile0, FF func)    +19.8 (u_tile0, FF func)
-correlator, errors  +267.5 (u_tile7, SS func)   +267.5 (u_tile3, SS func)   +17.5 (u_tile2, FF func)    +17.0 (u_tile2, FF func)
-transmit bus in     +502.8 (u_tile3, SS func)   +498.2 (u_tile4, SS func)   +25.4 (u_tile7, FF func)    +21.1 (u_tile3, FF func)
-transmit bus out    +519.2 (u_tile1, SS func)   +498.2 (u_tile5, SS func)   +30.7 (u_tile0, FF func)    +20.8 (u_tile0, FF func)
+elements            +187.3 (u_tile3, SS func)   +118.4 (u_tile1, SS func)   -3.9 (u_tile4, FF shift)    +4.8 (u_tile7, FF shift)
+write port          +251.8 (u_tile7, SS func)   +250.6 (u_tile7, SS func)   +56.5 (u_tile3, FF func)    +54.0 (u_tile3, FF func)
+tone and settings   +104.7 (u_tile7, SS func)   +117.0 (u_tile3, SS func)   +37.6 (u_tile0, FF func)    +53.5 (u_tile0, FF func)
+reset and scan      -42.0 (u_tile5, SS func)    +48.9 (u_tile3, SS func)    +27.8 (u_tile7, FF shift)   +14.4 (u_tile7, FF func)
+scan outputs        +184.0 (u_tile5, SS func)   +182.5 (u_tile5, SS func)   +21.2 (u_tile3, FF func)    +24.5 (u_tile3, FF func)
+partial sums        +445.2 (u_tile3, SS func)   +464.6 (u_tile3, SS func)   +18.7 (u_tile0, FF func)    +19.0 (u_tile0, FF func)
+correlator, errors  +267.5 (u_tile7, SS func)   +270.6 (u_tile3, SS func)   +17.5 (u_tile2, FF func)    +13.3 (u_tile2, FF func)
+transmit bus in     +502.8 (u_tile3, SS func)   +517.0 (u_tile3, SS func)   +25.4 (u_tile7, FF func)    +20.0 (u_tile7, FF func)
+transmit bus out    +519.2 (u_tile1, SS func)   +522.8 (u_tile7, SS func)   +30.7 (u_tile0, FF func)    +23.6 (u_tile4, FF func)
 ==================  ==========================  ==========================  ==========================  ==========================
 
 The top's own ports:
@@ -246,24 +246,24 @@ The top's own ports:
 ==================  ==================  ==================  ==================  ==================
 group               setup before        setup after         hold before         hold after
 ==================  ==================  ==================  ==================  ==================
-elements            +187.3 (SS func)    +113.8 (SS func)    -3.9 (FF shift)     -7.3 (FF shift)
-beam output         +263.2 (SS func)    +267.5 (SS func)    +18.5 (FF func)     +23.9 (FF func)
-west bus in         +104.6 (SS func)    +141.0 (SS func)    +28.0 (FF shift)    +27.4 (FF shift)
-east bus in         +116.3 (SS func)    +159.8 (SS func)    +27.6 (FF shift)    +24.5 (FF shift)
-west bus out        +249.6 (SS func)    +261.2 (SS func)    +26.2 (FF func)     +22.3 (FF func)
-east bus out        +251.0 (SS func)    +286.4 (SS func)    +26.5 (FF func)     +25.9 (FF func)
-reset and scan in   +102.3 (SS func)    +112.6 (SS func)    +17.3 (FF shift)    +5.3 (SS shift)
-scan outputs        +203.5 (SS func)    +220.4 (SS func)    +48.7 (FF func)     +47.5 (FF func)
-APB in              +889.9 (SS func)    +888.7 (SS func)    +9.1 (FF func)      +9.2 (FF func)
-APB out             +4809.7 (SS shift)  +4809.1 (SS shift)  +41.4 (FF func)     +42.6 (FF func)
+elements            +187.3 (SS func)    +118.4 (SS func)    -3.9 (FF shift)     +4.8 (FF shift)
+beam output         +263.2 (SS func)    +266.8 (SS func)    +18.5 (FF func)     +26.3 (FF func)
+west bus in         +104.6 (SS func)    +142.3 (SS func)    +28.0 (FF shift)    +25.0 (FF shift)
+east bus in         +116.3 (SS func)    +163.9 (SS func)    +27.6 (FF shift)    +24.6 (FF shift)
+west bus out        +249.6 (SS func)    +261.6 (SS func)    +26.2 (FF func)     +23.9 (FF func)
+east bus out        +251.0 (SS func)    +286.5 (SS func)    +26.5 (FF func)     +28.0 (FF func)
+reset and scan in   +102.3 (SS func)    +114.3 (SS func)    +17.3 (FF shift)    +4.2 (SS func)
+scan outputs        +203.5 (SS func)    +204.6 (SS func)    +48.7 (FF func)     +53.4 (FF func)
+APB in              +889.9 (SS func)    +888.9 (SS func)    +9.1 (FF func)      +9.5 (FF func)
+APB out             +4809.7 (SS shift)  +4806.2 (SS shift)  +41.4 (FF func)     +42.4 (FF func)
 ==================  ==================  ==================  ==================  ==================
 
-Every figure is at least 0 except the element inputs' hold in row 1
-(``u_tile1`` -5.6 ps, ``u_tile5`` -7.3 ps, at FF in both modes), and the
-tiles' internal paths keep +3.0 ps of hold or more. The reset-and-scan
-group now meets setup by +40.4 ps. The row-1 misses do not come from the
-budget: the routed clock tree of ``r22`` reaches row 1's tiles about 20 ps
-after the spine's register mean at FF, which uses the tile's 20 ps, while
-the other rows sit within 5 ps of it (``runs/r22_top_rebudget.rst``). That
-is fixed in the top's implementation, by the hold-repair stage of run
-``r23``.
+Every figure is at least 0 (``make flat-timing``: 1,092 figures, none below
+0). The worst are the element inputs' hold in ``u_tile7`` (+4.8 ps at FF)
+and the top's reset and scan inputs (+4.2 ps at SS). The first try of the
+set, top ``r22``, missed the element inputs' hold in row 1 (``u_tile1``
+-5.6 ps, ``u_tile5`` -7.3 ps at FF). That miss did not come from the budget:
+the tree stage had given row 1's tiles a delay buffer on the placement
+estimate, and once routed they were clocked about 20 ps after the spine's
+register mean at FF. It was fixed in the top's implementation, not by a
+second budget (``runs/r25_top_tile_tree.rst``).

@@ -104,5 +104,5 @@ the strips and the spine::
         srcs: net:VSS net:clknet_0_clkroot_row0_out
         bbox = (185.5620, 416.8530) - (185.5980, 416.8710) on Layer M1
 
-Their spread says the stage's incremental route changes wires far from the
-new cells; the cause is not traced.
+Every marker lies on a clock root net, whose double-spacing routing rule the
+stage's route judged again (``runs/r24_top_hold_route.rst``).

@@ -17,18 +17,21 @@ dbf_top,bench_beam_interval_cycles,4
 dbf_top,bench_cycles,21923
 dbf_top,bench_loop_drift_rounds,132
 dbf_top,bench_loop_rounds,12
+dbf_top,bench_psum_beam_latency_cycles,6
 dbf_top,bench_tx_east_latency_cycles,10
 dbf_top,bench_tx_west_latency_cycles,10
-dbf_top,cell_area_um2,8249.9
+dbf_top,cell_area_um2,8219.4
 dbf_top,core_area_um2,179349
 dbf_top,die_area_um2,181277
-dbf_top,excepted_endpoints,340
-dbf_top,exceptions,16
-dbf_top,hold_slack_ns,3.1e-05
+dbf_top,excepted_endpoints,364
+dbf_top,exceptions,17
+dbf_top,hold_slack_ns,0.001127
 dbf_top,max_delays_ns,0.943
 dbf_top,period_ns,0.943
-dbf_top,power_mw,516.076
-dbf_top,setup_slack_ns,0.005139
+dbf_top,power_mw,516.507
+dbf_top,setup_slack_ns,0.005003
 dbf_top,synth_cells,54368
-dbf_top,timed_endpoints,36430
-dbf_top,wire_length_um,531508
+dbf_top,timed_endpoints,36366
+dbf_top,tx_latency_difference_max_cycles,0
+dbf_top,tx_latency_difference_min_cycles,0
+dbf_top,wire_length_um,531335

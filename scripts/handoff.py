@@ -281,16 +281,31 @@ def strap_groups(records):
 
 # FLAT TIMING
 
-FLAT_ROW = re.compile(r"^(u_tile\d|column)\s+(west MY|east R0|top)\s+(.+?)\s+(in|out)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+FLAT_ROW = re.compile(r"^(u_tile\d|top)\s+(west MY|east R0|-)\s+(.+?)\s+(in|out|-)((?:\s+-?[\d.]+){6})$")
 
 
 def read_flat_timing(path):
+    """Rows of (instance, place, group, direction, setup, hold), worst over corners and modes."""
     text = need(path, "flat timing table").read_text()
-    for field in ("mode:", "top netlist:", "tile netlist:", "setup at ss and hold at ff"):
-        if field not in text:
+    lines = text.splitlines()
+    for field in ("top netlist:", "tile netlist:", "setup (max) and hold (min) in every session"):
+        if not any(field in line for line in lines):
             fail(f"{path}: no '{field}' line")
-    rows = [FLAT_ROW.match(line) for line in text.splitlines()]
-    rows = [row.groups() for row in rows if row]
+    for mode in ("func", "shift"):
+        if mode not in lines:
+            fail(f"{path}: no '{mode}' section")
+    worst = collections.OrderedDict()
+    for line in lines:
+        match = FLAT_ROW.match(line)
+        if not match or match[3] == "internal":
+            continue
+        values = [float(value) for value in match[5].split()]
+        key = match.groups()[:4]
+        setup, hold = min(values[:3]), min(values[3:])
+        if key in worst:
+            setup, hold = min(setup, worst[key][0]), min(hold, worst[key][1])
+        worst[key] = (setup, hold)
+    rows = [key + (str(setup), str(hold)) for key, (setup, hold) in worst.items()]
     tiles = {row[0] for row in rows if row[0].startswith("u_tile")}
     if tiles != {f"u_tile{index}" for index in range(8)}:
         fail(f"{path}: placements {sorted(tiles)}, not u_tile0 to u_tile7")
