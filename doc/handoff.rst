@@ -2,8 +2,8 @@ Cayenne-DBF integration notes
 =============================
 
 ``dbf_top`` is handed over as one hard block of 385.236 x 470.560 um (run
-``r20``). It holds eight copies of the hardened element tile ``dbf_tile``
-(run ``r17``) in two columns of four around the spine: tiles 0 to 3 in the
+``r25``). It holds eight copies of the hardened element tile ``dbf_tile``
+(run ``r21``) in two columns of four around the spine: tiles 0 to 3 in the
 west column, mirrored (MY), and tiles 4 to 7 in the east column as drawn
 (R0), row 0 at the north. Elements enter on the west and east edges, the
 transmit bus enters both columns at the south edge and leaves at the north
@@ -53,16 +53,16 @@ Outline
 ================================  ===========================================  =====
 quantity                          value                                        run
 ================================  ===========================================  =====
-die                               385.236 x 470.560 um, core inset 1.08 um     r20
-tile outline                      165.186 x 103.140 um                         r17
-west tiles (MY)                   x 4.950 to 170.136 um                        r20
-east tiles (R0)                   x 215.184 to 380.370 um                      r20
-rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r20
-spine                             45.048 um between the columns                r20
-channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r20
-column-end strips                 20.016 um south, 19.996 um north             r20
-port columns                      3.870 um west, 3.786 um east (core to tile)  r20
-steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r20
+die                               385.236 x 470.560 um, core inset 1.08 um     r25
+tile outline                      165.186 x 103.140 um                         r21
+west tiles (MY)                   x 4.950 to 170.136 um                        r25
+east tiles (R0)                   x 215.184 to 380.370 um                      r25
+rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r25
+spine                             45.048 um between the columns                r25
+channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r25
+column-end strips                 20.016 um south, 19.996 um north             r25
+port columns                      3.870 um west, 3.786 um east (core to tile)  r25
+steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r25
 ================================  ===========================================  =====
 
 Pins
@@ -102,7 +102,7 @@ Transmit bus
 The bus (``tx[95:0]`` data, ``tx[96]`` valid, ``tx[103:97]`` tag) passes the
 south strip register, two stages in each of the four tiles and the north
 strip register, 10 cycles port to port in both columns (top bench in the
-sign-off of ``r20``). Only the valid bit is reset, by ``rst_n``.
+sign-off of ``r25``). Only the valid bit is reset, by ``rst_n``.
 
 =============  ======  ======  =====  ================  ==================
 port           edge    y (um)  layer  x of bit 0 (um)   x of bit 103 (um)
@@ -118,14 +118,14 @@ east to west, and the east column's runs west to east. Each port pin stands
 at the x of the end tile's pin that it faces, and each tile's ``tx_out``
 at the x of the next tile's ``tx_in`` across the channel: 0.000 um worst
 offset over the 416 port pins and the 624 pin pairs in the six channels
-(``r20``). The bus therefore lands on two bands of 19.776 um at the south
+(``r25``). The bus therefore lands on two bands of 19.776 um at the south
 edge, and leaves from the same two at the north edge. Every bit's position is in
 ``handoff/pins/tx_bus.txt``.
 
 Tile pins
 ~~~~~~~~~
 
-The tile's edges in R0 (run ``r17``, outline 165.186 x 103.140 um). In MY,
+The tile's edges in R0 (run ``r21``, outline 165.186 x 103.140 um). In MY,
 as in the west column, west and east swap and x becomes 165.186 - x, so the
 bus bits run the other way.
 
@@ -149,24 +149,24 @@ Keep-outs and halos
 -------------------
 
 - The tile's LEF blocks M1 to M6 and the threshold-voltage layers over its
-  whole outline (``r17``), so only M7 and above cross a tile. The top routes
+  whole outline (``r21``), so only M7 and above cross a tile. The top routes
   signals on M2 to M7 and keeps M8 and M9 for power.
-- Inside the tile every memory has a 2 um halo on all sides (``r17``).
+- Inside the tile every memory has a 2 um halo on all sides (``r21``).
 - The six channels between stacked tiles carry hard placement blockages over
-  the tiles' full width (``r20``). They hold only the bus and the grid.
+  the tiles' full width (``r25``). They hold only the bus and the grid.
 - Rows stop at least 2.004 um beside a tile and 3.006 um above and below
-  it, and 2.030 um and 3.032 um from the steering RAM (``r20``). The tile
+  it, and 2.030 um and 3.032 um from the steering RAM (``r25``). The tile
   instances carry no halo of their own in the database.
 - The four column-end strips are exclusive fences from the core edge to the
   end tile, over the tile's width. They hold the bus registers, the gates
   between them and their pins, and the spine cells that placement left
-  there: 1,012 and 1,103 cells in the west south and north strips, 975 and
-  602 in the east (``r20``).
+  there: 866 and 1,015 cells in the west south and north strips, 865 and
+  504 in the east (``r25``).
 
 Power
 -----
 
-The grid of the top (``r20``), VDD and VSS alike:
+The grid of the top (``r25``), VDD and VSS alike:
 
 ======  ===  ==========  ==================  ========  =========================================
 layer   dir  width (um)  pitch per net (um)  straps    use
@@ -181,7 +181,7 @@ M9      V    1.400       5.0                 76, 77    whole die, the block's su
 
 The M7 pitch is the distance between the two columns' supply-pin centres
 divided by 21, so that a VDD and a VSS strap straddle each tile's pin
-centre in both columns. The tile's own grid (``r17``) has M1 and M2 rails at
+centre in both columns. The tile's own grid (``r21``) has M1 and M2 rails at
 0.54 um, M5 straps 0.12 um wide at 5.4 um over the logic and 1.08 um over the
 memories, and M6 straps 0.288 um wide at 5.4 um, which are its supply pins.
 
@@ -189,7 +189,7 @@ Bumps
 ~~~~~
 
 The IR-drop figures assume this bump grid, from the top's sign-off
-configuration (``r20``): a VDD bump every 50 um from (25, 25) um and a VSS
+configuration (``r25``): a VDD bump every 50 um from (25, 25) um and a VSS
 bump every 50 um from (50, 50) um, so the two nets form one staggered grid.
 Each bump has a 16 um pad and feeds every M9 strap of its net under the pad
 at points 2 um apart.
@@ -202,8 +202,8 @@ VSS   63     (50, 50) um    2,268
 ====  =====  =============  =======================
 
 The static IR drop is 2.04% on VDD (14.3 mV, in ``u_tile5``) and 1.87% on
-VSS (13.1 mV, in ``u_tile3``) at the top (``r20``, limit 2.5%), and 0.42% on
-VDD and 0.44% on VSS in the tile (``r17``, limit 0.5%), both with ideal
+VSS (13.1 mV, in ``u_tile3``) at the top (``r25``, limit 2.5%), and 0.42% on
+VDD and 0.44% on VSS in the tile (``r21``, limit 0.5%), both with ideal
 supplies at the bump points. The two levels' shares add to the 3% of the
 specification. A bump grid coarser than 50 um or a different stagger
 invalidates these figures.
@@ -214,18 +214,18 @@ Power figure
 =======================  ===========  ======================================================
 figure                   value        basis
 =======================  ===========  ======================================================
-top total                516.08 mW    ``r20``, top bench ``workload`` (20,676 ns), ``func``,
+top total                516.51 mW    ``r25``, top bench ``workload`` (20,893 ns), ``func``,
                                       TT, ``clk`` at 943 ps and ``pclk`` at 10 ns
-of which tiles           8 x 61.05    each tile at its own sign-off figure (``r17``, tile
+of which tiles           8 x 61.14    each tile at its own sign-off figure (``r21``, tile
                          mW           bench ``workload``, 12,184 ns, TT)
 of which steering RAM    5.98 mW      2.98 mW from its Liberty model and 3 mW estimate
-spine cells and wires    21.69 mW     clock network 9.78, registers 10.35, logic 1.56 mW
-                                      (``r20``)
+spine cells and wires    21.40 mW     clock network 9.66, registers 10.35, logic 1.39 mW
+                                      (``r25``)
 tile memories            41.41 mW     26.41 mW from the five Liberty models plus 5 x 3 mW
 =======================  ===========  ======================================================
 
 Sign-off counts each memory at its Liberty figure plus the plan's estimate
-of 3 mW, so the 41 memories stand for 337.3 mW of the 516.08 mW. The kit's
+of 3 mW, so the 41 memories stand for 337.3 mW of the 516.51 mW. The kit's
 memory models are typical only, and every power and IR figure is therefore an
 estimate. The activity comes from a simulation without cell delays, which
 leaves glitch power out.
@@ -241,36 +241,36 @@ balances them against the spine's registers.
 
 =======  ==========================  ===================  =========================  =====================
 corner   tile insertion, min / max   tile ``clk`` pins    tile registers from the    spine registers from
-         / mid (ps, ``r17``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
-                                     ``r20``)                                        mean (ps, ``r20``)
+         / mid (ps, ``r21``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
+                                     ``r25``)                                        mean (ps, ``r25``)
 =======  ==========================  ===================  =========================  =====================
-SS       230.8 / 275.6 / 253.2       360.1 to 368.5       613.3 to 621.7             618.4
-TT       173.0 / 210.5 / 191.7       292.2 to 297.5       483.9 to 489.2             482.8
-FF       139.9 / 173.1 / 156.5       251.7 to 258.2       408.2 to 414.7             404.3
+SS       219.4 / 276.2 / 247.8       341.5 to 344.3       589.3 to 592.1             594.7
+TT       165.3 / 211.1 / 188.2       276.5 to 280.5       464.7 to 468.7             465.2
+FF       133.7 / 173.9 / 153.8       239.6 to 245.0       393.4 to 398.8             391.4
 =======  ==========================  ===================  =========================  =====================
 
-The steering RAM's clock pin sees 635.4, 499.6 and 422.2 ps. Seen from its
-``clk`` pin, the block's insertion delay is therefore about 618 ps at SS and
-404 ps at FF. Every port budget counts from the mean arrival at the block's
+The steering RAM's clock pin sees 610.5, 477.6 and 402.5 ps. Seen from its
+``clk`` pin, the block's insertion delay is therefore about 595 ps at SS and
+391 ps at FF. Every port budget counts from the mean arrival at the block's
 own registers, so the outside's registers must be clocked at that mean for
 the budgets below to hold.
 
 The column-end and beam-output registers against the mean of all 7,459 spine
-registers (``r20``, ``make top-arrivals``), mean arrival and the farthest
+registers (``r25``, ``make top-arrivals``), mean arrival and the farthest
 register's distance from the spine mean, in ps:
 
 =====================  =====  ================  ================  ================
 group                  count  SS                TT                FF
 =====================  =====  ================  ================  ================
-west north strip       179    620.5 (6.9)       478.9 (6.6)       396.9 (10.0)
-east north strip       106    619.0 (6.3)       477.7 (9.0)       395.7 (12.2)
-west south strip       104    619.8 (3.4)       478.8 (5.7)       397.2 (8.3)
-east south strip       104    620.5 (3.4)       479.1 (4.8)       397.3 (8.2)
-beam outputs           47     617.9 (1.0)       473.3 (10.0)      389.1 (15.6)
-all spine registers    7,459  618.4 (76.8)      482.8 (47.2)      404.3 (35.8)
+west north strip       185    592.8 (4.9)       458.5 (9.3)       380.9 (13.0)
+east north strip       106    594.3 (8.5)       460.1 (8.3)       382.5 (12.2)
+west south strip       104    595.1 (2.7)       456.7 (10.4)      377.3 (16.1)
+east south strip       104    594.6 (3.9)       456.3 (11.5)      377.0 (17.1)
+beam outputs           47     592.6 (2.6)       459.1 (6.6)       382.0 (10.0)
+all spine registers    7,459  594.7 (65.3)      465.2 (43.7)      391.4 (34.3)
 =====================  =====  ================  ================  ================
 
-Every strip and beam register lies within 15.6 ps of the mean, against the
+Every strip and beam register lies within 17.1 ps of the mean, against the
 47 ps of the plan.
 
 Reset and start-up
@@ -335,9 +335,9 @@ Chain ``n`` of a column runs through chain ``n`` of each of its four tiles,
 south to north, and every ``scan_in`` pin is on the south edge. A lockup
 latch (``DLLx1``, transparent while ``clk`` is low) stands at each of the
 three joints of a column chain, 24 in all. The tile's four chains hold
-1,650, 1,651, 1,650 and 1,651 flops (6,602 in ``r17``). The top has 60,339
+1,650, 1,651, 1,650 and 1,651 flops (6,602 in ``r21``). The top has 60,339
 flops on its twelve chains. ``make check-scan-top`` shifted 200 bits through
-every chain of the ``r20`` database with no mismatch. Chain 10 delivers the
+every chain of the ``r25`` database with no mismatch. Chain 10 delivers the
 complement of what was shifted in.
 
 Timing budgets
@@ -368,19 +368,22 @@ APB reset           ``presetn``                                   none   943 max
 In ``shift`` every port has 5,000 ps. The APB bridge is the only crossing
 between the clocks, bounded to 943 ps each way with no hold check.
 
-Flat timing of both levels with extracted parasitics (top ``r20``, tile
-``r17`` in every placement, setup at SS and hold at FF in ``func``) gives the
-bus registers in the strips 104.6 ps (west) and 116.3 ps (east) of setup
-slack from the input ports and 249.6 and 251.0 ps to the output ports, with
-at least 26.2 ps of hold.
+Flat timing of both levels with extracted parasitics (top ``r25``, tile
+``r21`` in every placement, six sessions at SS, TT and FF in ``func`` and
+``shift``) gives the bus registers in the strips 142.3 ps (west) and
+163.9 ps (east) of setup slack from the input ports and 261.6 and 286.5 ps
+to the output ports, with at least 23.9 ps of hold. The beam outputs have
+266.8 ps of setup slack and 26.3 ps of hold. The least margin at the top's
+ports is the hold of the reset and scan inputs, 4.2 ps at SS in ``func``.
 
 Tile budget
 ~~~~~~~~~~~
 
-The tile views of ``r17`` carry the first budget: every tile port has an
-input or output delay of 471.5 ps (max) and 0 ps (min) in ``func``, half the
-period on each side of the boundary, and 5,000 ps in ``shift``. Flat timing
-before the rebudget, worst port slack per placement in ps:
+The first budget, which the tile views of ``r17`` carried, gave every tile
+port an input or output delay of 471.5 ps (max) and 0 ps (min) in ``func``,
+half the period on each side of the boundary, and 5,000 ps in ``shift``.
+Flat timing on that budget (top ``r20``, tile ``r17``, setup at SS and hold
+at FF in ``func``), worst port slack per placement in ps:
 
 =========  =========  ========================  =======================
 tile       placement  worst setup               worst hold
@@ -395,53 +398,75 @@ u_tile6    east, R0   -36.0 (reset and scan)    +2.8 (elements)
 u_tile7    east, R0   +61.1 (reset and scan)    +4.6 (elements)
 =========  =========  ========================  =======================
 
-The full table by port group is ``handoff/top/flat_timing.txt``. The table
-names ``build/dbf_top`` and ``build/dbf_tile`` as its inputs, which held
-``r20`` and ``r17`` at the time (Cayenne-DBF port budgets, Rebudget).
-``make handoff`` checks the table's form but cannot check those inputs.
+**Tile budget after the rebudget.** The tile views of ``r21`` carry the
+rebudgeted set, one for ``func`` and ``shift`` and for all eight placements
+(Cayenne-DBF port budgets, Rebudget). It differs from the first budget in two
+places:
 
-**Tile budget after the rebudget.** The rebudget has not been done, and no
-run exists on its budget, so this paragraph has no figures yet. They will
-come from the runs that follow it: the input and output delays of each port
-group, the tile run whose views carry them and the flat timing of all eight
-placements on that run. Until then the views and SDC in this hand-off carry
-the first budget above, and the tile budget must not be taken as final.
+- The element inputs (``elem_valid``, ``elem_i``, ``elem_q``) have a minimum
+  input delay of -20 ps in both modes, so the tile's own hold repair adds
+  their hold delay in every placement. The top reaches these pins through
+  one port buffer and has no cell of its own to slow.
+- Setup from ``scan_in`` is false in ``func``. The first flop of each chain
+  captures D whenever SE is 0, so SI cannot be observed in that mode, but
+  the cell's Liberty keeps one setup arc on SI with no condition. Hold stays
+  checked, and ``shift`` times the same paths at 10 ns. The top's ``func``
+  SDC makes the same exception through the Q pins of its 24 lockup latches.
+
+Every other group keeps 471.5 ps (max) and 0 ps (min) in ``func`` and
+5,000 ps in ``shift``. Flat timing on this set (top ``r25``, tile ``r21``),
+worst port slack per placement over the six sessions in ps:
+
+=========  =========  ========================  =======================
+tile       placement  worst setup               worst hold
+=========  =========  ========================  =======================
+u_tile0    west, MY   +97.4 (reset and scan)    +12.9 (elements)
+u_tile1    west, MY   +118.4 (elements)         +11.4 (elements)
+u_tile2    west, MY   +119.0 (reset and scan)   +9.4 (elements)
+u_tile3    west, MY   +48.9 (reset and scan)    +6.6 (elements)
+u_tile4    east, R0   +96.6 (reset and scan)    +12.9 (elements)
+u_tile5    east, R0   +119.1 (elements)         +11.0 (elements)
+u_tile6    east, R0   +119.1 (elements)         +10.2 (elements)
+u_tile7    east, R0   +54.9 (reset and scan)    +4.8 (elements)
+=========  =========  ========================  =======================
+
+None of the table's 1,092 figures is below 0. The least inside a tile is the
+element inputs' hold in ``u_tile7``, 4.8 ps at FF in ``shift``.
+
+The full table by port group and session is ``handoff/top/flat_timing.txt``.
+It names ``build/dbf_top`` and ``build/dbf_tile`` as its inputs, which held
+``r25`` and ``r21`` at the time (Cayenne-DBF port budgets, After).
+``make handoff`` checks the table's form but cannot check those inputs.
 
 Open items
 ----------
 
-- **Top hold margin.** Hold at FF passes by +0.03 ps (``r20``), on
-  ``elem_q[225]`` of ``u_tile4``. The ECO stage left 162 element inputs of
-  six tiles under 2 ps with no cell that it could slow, and flat timing puts
-  the same group at -3.1 ps inside the tiles. The fix is part of the
-  rebudget.
-- **Rebudget.** Flat timing misses setup only in the tiles' reset and scan
-  group, worst -42.0 ps in ``u_tile5`` on a chain's first SI, which ``func``
-  times in one ``clk`` period although it shifts at 10 ns. Hold misses by at
-  most 3.1 ps on the element inputs of ``u_tile0`` and ``u_tile4``. The tile
-  views will change when it is done.
-- **Full sign-off in one go.** Every step of ``make signoff`` has run on the
-  runs named here, but never as one command from an empty build folder
-  (about seven hours at the pinned thread counts).
-- **Cell counts.** The tile has 45,906 synthesized cells (``r17``) and the
-  spine 54,377 (``r18``), 1.7 and 3.0 times the planned counts.
+- **Full sign-off in one go.** Every step of ``make signoff`` has run on
+  the runs named here, but never as one command from an empty build folder.
+  At the pinned thread counts that is estimated at about 6.4 hours, against
+  the 5 hours asked.
 - **Memory models.** The kit's memory models are typical only, so the
   memory timing at SS and FF, the power and the IR drop are estimates.
-- **Surviving mutants.** Tile mutants 104 and 110 and top mutants 0, 90, 105
-  and 109 change nothing at the ports that the benches see, each shown
-  equivalent in a proof that is not kept.
+- **Top margin.** The top signs off with small margins of its own, +5.00 ps
+  of setup at SS and +1.13 ps of hold at FF (``r25``).
+
+The top's hold at FF and the rebudget (see Timing budgets) are no longer
+open. Tile mutants 104 and 110 and top mutants 0, 90, 105 and 109 change
+nothing at the ports that the benches see, and each one's equivalence proof
+is kept in ``tests/proofs`` and run by ``make proofs``. The planned sizes
+were corrected to 46,000 cells a tile and 54,400 for the top (Cayenne-DBF
+design plan, Levels), against 45,906 and 54,377 synthesized.
 
 Regenerating the hand-off
 -------------------------
 
 ``make handoff`` writes ``handoff/`` and the copies in ``build/handoff``. The
-runs must be named, and every input is a make variable, so a kept run folder
-can be handed over as well::
+runs must be named. The build folders default to ``build/dbf_tile`` and
+``build/dbf_top``, and every input is a make variable (``HANDOFF_TILE_BUILD``,
+``HANDOFF_TOP_BUILD`` and ``HANDOFF_SCAN_LOG`` among them), so a kept run
+folder can be handed over as well. This hand-off was written by::
 
-    make handoff HANDOFF_TILE_RUN=r17 HANDOFF_TOP_RUN=r20 \
-      HANDOFF_TILE_COMMIT=9ef7fdc HANDOFF_TOP_COMMIT=2ef86bc \
-      HANDOFF_TILE_BUILD=build/dbf_tile_r17 HANDOFF_TOP_BUILD=build/dbf_top_r20 \
-      HANDOFF_SCAN_LOG=build/scan_top_r20.log
+    make handoff HANDOFF_TILE_RUN=r21 HANDOFF_TOP_RUN=r25 HANDOFF_TILE_COMMIT=43727fa HANDOFF_TOP_COMMIT=f473376
 
 The commit defaults to ``HEAD`` (``HANDOFF_COMMIT`` sets both levels), and the
 target refuses a tree with uncommitted changes under ``rtl/``, ``flow/`` or

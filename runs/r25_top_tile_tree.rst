@@ -66,3 +66,39 @@ Stage times at 12 threads: the tree 520 s, global route 339 s, detailed
 route 3,532 s (24.6 GB, 0 markers), fill 263 s, the ECO stage 574 s, the
 hold stage 513 s, final 193 s, GDS 48 s, arrivals 166 s; 6,148 s from the
 tree on.
+
+Sign-off
+--------
+
+``signoff run signoff/dbf_top.toml -j 10 --out build/signoff/dbf_top
+--record`` in the same worktree, beside ``make check-scan-top`` and then
+``make flat-timing``, took 5,121 s (``drc`` ends last)::
+
+    PASS  slack        36 of 36 items passed, 851 s
+    PASS  ir           2 of 2 items passed, 1634 s
+    PASS  lvs          7 of 7 items passed, 1808 s
+    PASS  routing      6 of 6 items passed, 2589 s
+    PASS  drc          3 of 3 items passed, 5121 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS dbf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==========  ==========
+figure                 ``r20``     ``r25``
+=====================  ==========  ==========
+setup, SS (ps)         +5.14       +5.00
+hold, SS (ps)          +12.83      +3.58
+hold, FF (ps)          +0.03       +1.13
+power, TT (mW)         516.08      516.51
+IR drop, VDD (%)       2.04        2.04
+=====================  ==========  ==========
+
+The worst hold at every corner is now the strip's scan input
+(``scan_in[8]`` to ``west_south[103]``'s SI, the second miss of ``r22``):
++3.58 ps at SS and +1.13 ps at FF, in both modes. The element inputs are
+no longer among the worst. The goals check read the new bench
+figures: transmit-bus latency 10 cycles in both columns, psum-to-beam
+latency 6 cycles. ``make check-scan-top`` shifted every chain of the ``r25``
+database with no mismatch (12 chains, 60,339 flops, 1,009 s), and ``make
+flat-timing`` on ``r25`` with ``r21`` found all 1,092 figures at least 0
+(``doc/budget.rst``, After). ``make check-targets`` passed every target.

@@ -41,8 +41,13 @@ run_branch() {
 # with a top layout run.
 started=$(date +%s)
 
-# TILE
+# TILE BESIDE THE TOP'S SYNTHESIS AND THE BENCH OF THE PLAN TARGETS
+# Neither side step reads the tile's layout: the top is synthesized on the committed stub,
+# and check-targets reads the workload log that the second one writes.
+run_branch "make top-synth NUM_CORES=2" "make build/targets/workload.log" &
+side_branch=$!
 run_step "make tile-gds tile-views NUM_CORES=12"
+wait $side_branch || true
 
 # TILE SIGN-OFF BESIDE THE TOP'S LAYOUT
 # The top's levels check reads the tile's verdict, which is long done when the top's layout

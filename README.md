@@ -19,52 +19,51 @@ east of it, each memory under its own dense M5 straps.
 
 ![Routed top](doc/images/dbf_top_routed.png)
 
-The routed top (run `r20`; the picture is the same as that of `r19`): the west column (tiles 0 to 3, MY) and the east
+The routed top (run `r25`): the west column (tiles 0 to 3, MY) and the east
 column (tiles 4 to 7, R0) around the spine with the steering RAM, and the
 column-end strips at both ends. `make pictures` draws both from the routed
 databases.
 
 ## Status
 
-The port budgets were set once more from flat timing, and both levels were
-built again on the one rebudgeted constraint set (`04c152a`), at 12 threads,
-by `make signoff`:
+Both levels are signed off on the one rebudgeted constraint set, at 12
+threads, and flat timing meets every figure in all eight placements:
 
 - **Tile `r21`: SIGNOFF PASS dbf_tile**, 28 checks, in `func` and `shift` at
   SS, TT and FF. Setup +7.63 ps at SS, hold +3.01 ps at FF, IR drop 0.442%
   against 0.5%, 61.14 mW (`runs/r21_tile_rebudget.rst`).
-- **Top `r22`: not signed off.** Built to GDS on the tile's views; its sign-off
-  failed only on hold, by 2.5 ps at FF on two element inputs of row 1
-  (`u_tile5/elem_valid[2]`) and by 1.7 ps at SS on one scan input
-  (`scan_in[8]` to `west_south[103]`), and was stopped after 25 of its
-  checks (`runs/r22_top_rebudget.rst`). Setup met at every corner. The
-  routed tree reaches row 1 about 20 ps late, which uses the element inputs'
-  tile-side hold.
-- **Top `r23`:** the new hold-repair stage (`5_5_hold_eco`) on `r22`'s
-  routed database inserted 35 delay cells, but its detailed routing did not
-  converge (64 spacing markers) and the run was stopped (see Open). The top
-  is therefore not signed off on the rebudgeted set. Its last sign-off, **SIGNOFF PASS
-  dbf_top** on run `r20` (first budget), is kept in its record.
+- **Top `r25`: SIGNOFF PASS dbf_top**, 29 checks, the new goals included.
+  Setup +5.00 ps at SS, hold +1.13 ps at FF, IR drop 2.04% against 2.5%,
+  516.51 mW (`runs/r25_top_tile_tree.rst`). It was rebuilt from the tree
+  stage once `r22` had missed hold on row 1's element inputs: the tree stage
+  had given row 1's tiles a delay buffer on the placement estimate, which
+  made them 24 ps late once routed. The eight tile pins now share one count
+  of delay buffers and lie within 2.8 ps of each other.
+- **Flat timing on `r25` with `r21`**: 1,092 figures at SS, TT and FF in
+  `func` and `shift`, none below 0 (worst +4.2 ps, the top's reset and scan
+  inputs at SS; `doc/budget.rst`, After).
+- **Release runs**: SIGNOFF PASS dbf_tile with `--release` on `4636ad3`
+  (figures equal to `r21`). The release section below says what the
+  release run of `make signoff` gave.
 
-The rebudget removed every flat miss in the reset-and-scan group: SI of a
-chain's first flop is unobservable in `func` (SE is held at 0), but
-`SDFHx1`'s Liberty keeps an unconditioned setup arc on it, so both `func`
-SDCs now mark setup on the scan joints as false there, with the proof in
-the SDC and the budget record. The element inputs' hold moved into the
-tile (minimum input delay -20 ps). Flat timing now runs at SS, TT and FF
-in `func` and `shift`; on `r22` with `r21` every figure is at least 0 but
-row 1's element-input hold (-7.3 ps in `u_tile5`, -5.6 ps in `u_tile1`),
-the same cause as the top's own miss. The earlier sign-offs of the first budget,
-tile `r17` and top `r20` with their release runs on `39232ce`, are kept in
-their run records. `signoff/pending` is empty.
+The rebudget removed every flat miss of the first budget: SI of a chain's
+first flop is unobservable in `func` (SE is held at 0), but `SDFHx1`'s
+Liberty keeps an unconditioned setup arc on it, so both `func` SDCs mark
+setup on the scan joints as false there, with the proof in the SDC and the
+budget record. The element inputs' hold moved into the tile (minimum input
+delay -20 ps). `signoff/pending` is empty.
+
+The design is not yet signed off in the specification's sense of one `make
+signoff` run from an empty build folder: the tile's sign-off comes from the
+`make signoff` run of `43727fa`, and the top's from its steps run one by
+one on `f473376` (see Open).
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`). The flow and constraints of `r21` and `r22` are those
-of `43727fa`; the sign-off runs were made in a clean checkout of that
-commit. CI (`.ci/run`) last passed in full on `22a134b` (13 steps, 972 s).
-The proofs joined its top lane on `17f6dff`; `make proofs proofs-fault`
-passed in a fresh clone of `a636422` with an empty HOME (all six
-equivalent, the fault not equivalent), but the full CI has not run since.
+in `runs/runs.rst`). The tile `r21` was built with the flow and constraints
+of `43727fa`, the top `r25` with those of `f473376` (the same constraints,
+a new tree stage), each in a clean worktree of its commit. CI (`.ci/run`)
+passed in full in a fresh clone of `f473376` with an empty HOME (15 steps,
+1,120 s).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -75,27 +74,27 @@ equivalent, the fault not equivalent), but the full CI has not run since.
 | slew, tile | 320 ps | met | sign-off, r21 |
 | routing, tile | no overflow, no marker | 0 overflow, 0 markers | r21 |
 | static IR drop, tile | 0.5% | 0.442% (worse net) | sign-off, r21 |
-| setup, top, extracted, SS | >= 0 | met at every corner (+5.65 ps at the final stage, flow SDC) | sign-off, r22 |
-| hold, top, extracted, every corner | >= 0 | **-2.5 ps at FF, -1.7 ps at SS** (open; +0.03 ps at FF on r20) | sign-off, r22 |
-| slew, top | 320 ps | met | sign-off, r22 (`electrical`); 316.4 ps worst on r20 |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r18; sign-off, r20 |
-| static IR drop, top | 2.5% | met (`ir`); 2.04% VDD, 1.87% VSS on r20 | sign-off, r22; r20 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips 6.9 / 9.0 / 12.2 ps, beam 1.0 / 10.0 / 15.6 ps at SS / TT / FF (farthest register) | r20, `make top-arrivals` |
+| setup, top, extracted, SS | >= 0 | +5.00 ps | sign-off, r25 |
+| hold, top, extracted, every corner | >= 0 | +1.13 ps at FF, +3.58 ps at SS | sign-off, r25 |
+| slew, top | 320 ps | met | sign-off, r25 (`electrical`) |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r25; sign-off, r25 |
+| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | sign-off, r25 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips 8.5 / 11.5 / 17.1 ps, beam 2.6 / 6.6 / 10.0 ps at SS / TT / FF (farthest register) | r25, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r22 |
-| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r22 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r25 |
+| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r25 |
 | tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.0%, 17,037.3 um2 | `check-targets`, r17; sign-off, r21 |
-| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r20 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r20 |
-| SLVT share | at most 28% per level | tile 10.6%, top 7.3% of cells | `check-targets`, r17 and r20 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r25 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r25 |
+| SLVT share | at most 28% per level | tile 10.7%, top 7.4% of cells | `check-targets`, r21 and r25 |
 | tile size | planned 46,000 cells (first estimate 27,000) | 45,906 synthesized | r17 |
 | spine size | planned 54,400 cells (first estimate 18,000) | 54,377 synthesized (54,368 by sign-off's count) | r18 |
 | RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
 | mutants, tile | 26 of 30, 14 of 20 | 100%, control 90% | sign-off, r21 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r20 |
-| sign-off, both levels | SIGNOFF PASS | tile PASS; top FAIL on hold (PASS on the first budget, r20) | r21, r22 (r20) |
-| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | all but row 1's element-input hold, -7.3 ps (`u_tile5`) | `make flat-timing`, r22 with r21 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r25 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS | r21, r25 |
+| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +4.2 ps | `make flat-timing`, r25 with r21 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -163,7 +162,20 @@ Closed:
   (`make size-breakdown`); the hand-off check (`make handoff-check`).
 - Planned sizes: 46,000 cells a tile and 54,400 for the top, the corrected
   figures of the locked limits, with the per-unit breakdown in the plan.
-- `make signoff` runs the tile's layout, then the tile's sign-off beside the
+- **Top sign-off on the rebudgeted set**: `r25`, SIGNOFF PASS dbf_top.
+  The misses of `r22` (hold -2.5 ps at FF on row 1's element inputs) came
+  from the tree stage, which gave row 1's tile pins a delay buffer on the
+  placement estimate; the eight pins now share one count of delay buffers
+  (`runs/r25_top_tile_tree.rst`). The hold-repair stage's route that did
+  not converge in `r23` came from the clock roots' routing rule, which the
+  stage now takes off before its route (`r24`, 35 markers to 0).
+- Hand-off views regenerated from tile `r21` and top `r25`
+  (`make handoff-check` passes), and the integration notes rewritten on
+  those runs (`doc/handoff.rst`).
+- Plan targets on `r25` with `r21`: `check-targets` passed every target,
+  with the top's IR-drop share from the sign-off of `r25`.
+- `make signoff` runs the tile's layout beside the top's synthesis and the
+  workload bench of the plan targets, then the tile's sign-off beside the
   top's layout, then the top's sign-off beside the own checks.
 - CI in three lanes side by side (function checks, the tile's physical
   checks, the top's synthesis and the proofs), 13 steps in 972 s on
@@ -171,48 +183,37 @@ Closed:
 
 Open:
 
-- **Top sign-off on the rebudgeted set.** The top `r22` fails hold by 2.5 ps at
-  FF (row 1's element inputs) and 1.7 ps at SS (one scan input), and flat
-  timing shows the same row-1 miss (-7.3 ps). Run `r23` tried to repair both with
-  delay cells on the routed database (35 cells on 70 nets). Its detailed
-  routing stopped once on a pin without an access point (DRT-1231 on
-  `u_bridge_clk.command_address[9]`), took that net's wires off, started
-  again and then stayed at 64 markers through 13 of its last iterations,
-  so it was stopped. The markers are all M1 and M2 spacing to the supply
-  rails, spread over the strips and the spine far from the new cells, so
-  the stage's incremental route disturbs wires it should keep; this is not
-  traced yet. The top is not signed off on the rebudgeted set. Until they pass, the rebudget's last step, both levels signed
-  off on one set, is open.
-- **`make signoff` in one go, within 5 hours.** The run of `43727fa`
-  started from the built tile, so it is not from an empty build folder, and
-  its top sign-off step was stopped once the top's hold was known to fail
-  (`runs/r22_top_rebudget.rst`). Its step times give the critical path from
-  empty at the reference thread counts: tile synthesis 0.1 h, tile layout
-  to views 1.9 h (the ECO stage's routing of 38 nets took 30 minutes of
-  it), top layout 2.2 h (detailed routing 1 h even at 12 threads), the
-  hold-repair stage about 0.5 h, top sign-off about 1.5 h and the plan
-  targets 0.25 h, about 6.4 hours, over the 5 hours asked. The tile's
-  sign-off (43 minutes at 3 threads) and the own checks already run beside
-  the top's steps.
-- **Row-1 clock after routing.** The routed tree of `r22` delivered the clock
-  to row 1 41 ps after the register mean at SS (20 ps in `r20`), with the
-  branch buffers already at SLVT; the hold-repair stage now covers the
-  element inputs that this leaves short, but the cause, the branch's routed
-  wires, is not traced.
+- **`make signoff` in one go, within 5 hours.** No run has yet gone from an
+  empty build folder to both verdicts in one go. The step times of `r21`
+  and `r25` at 12 threads give a critical path of about 5.9 hours: tile
+  synthesis and layout to views about 1.9 h, top layout to arrivals about
+  2.2 h (detailed routing 59 minutes, the hold-repair stage 9 minutes), top
+  sign-off 1.4 h (85 minutes) and the plan targets. Over the 5 hours asked;
+  the release section says what the release run took.
 - **Row drives merged in synthesis.** The top's four row drives hold
   equal registers, and the flat synthesis keeps one set of them (417 flops
   fewer than with the units kept), so all eight tiles are driven from the
   same registers except `wr_valid`. The routed top meets timing with it,
   but the per-row copies that the RTL describes do not reach the layout.
-- **Hand-off views.** `handoff/` was generated from tile `r17` and top `r20`;
-  it is regenerated once the top signs off on the rebudgeted set.
-- **Memory kill.** The hold-repair stage's detailed routing takes about
-  24 GB; beside the top's sign-off and two flat-timing sessions it was
-  killed by the kernel (run `r23`, first try). It ran again once the top's
-  sign-off of `r22` had been stopped.
-- **Plan targets on `r22`.** `check-targets` passed every target on `r22`,
-  but took the top's IR-drop share from the last top sign-off that
-  finished (the release run of `r20`), since that of `r22` was stopped.
+- **Memory models.** The kit's SRAM libraries are typical-only, so every
+  corner times the memories with the typical view (with a 10% derate), and
+  every figure that depends on them (memory paths, power, IR drop at the
+  3 mW per SRAM of the plan) is an estimate.
+- **Small margins at the top.** Setup +5.00 ps and hold +1.13 ps at FF
+  (`r25`), and flat timing's worst +4.2 ps: within one threshold swap of a
+  miss. A change at the top needs flat timing again.
+- **Memory of the top's routing.** The top's detailed routing takes about
+  25 GB; beside the top's sign-off and two flat-timing sessions it was
+  killed once (run `r23`). `make signoff` never runs them side by side.
+
+## Release 1.0
+
+The release candidate is the commit that adds this section. Its release run
+is `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in a
+clean checkout, at the thread counts of the reference runs, which makes
+both levels from the committed files, runs `signoff run --release` at each
+level and the own checks. Until that run has ended, its verdicts and step
+times are not in this README; `runs/release_1_0.rst` records them.
 
 ## Use
 
