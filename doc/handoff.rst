@@ -441,10 +441,13 @@ It names ``build/dbf_top`` and ``build/dbf_tile`` as its inputs, which held
 Open items
 ----------
 
-- **Full sign-off in one go.** Every step of ``make signoff`` has run on
-  the runs named here, but never as one command from an empty build folder.
-  At the pinned thread counts that is estimated at about 6.4 hours, against
-  the 5 hours asked.
+- **Hand-off against the release run.** ``make signoff`` ran in one go
+  from an empty build folder on ``8245209`` (run ``r26``, 9,610 s, SIGNOFF
+  PASS at both levels with ``--release``). Its tile is ``r21`` bit for bit;
+  its top differs from ``r25`` from detailed routing on (setup +4.98 ps at
+  SS, hold +1.99 ps at FF, flat timing's worst +3.6 ps). This hand-off and
+  these notes are of ``r25``; ``make handoff-check`` on a new build differs
+  in the top's files until the cause of the routing difference is found.
 - **Memory models.** The kit's memory models are typical only, so the
   memory timing at SS and FF, the power and the IR drop are estimates.
 - **Top margin.** The top signs off with small margins of its own, +5.00 ps

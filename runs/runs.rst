@@ -35,6 +35,8 @@ r22    top    rebudget, GDS       +5.7       0           -2.5       0         0 
 r23    top    hold stage (cut)    +5.7       0           not taken  0         64     not taken    3fadf27    r22_top_rebudget.rst
 r24    top    hold stage, routed  +5.7       0           +5.0       0         0      not taken    fd7fb67    r24_top_hold_route.rst
 r25    top    tree again, GDS     +5.0       0           +1.1       0         0      not taken    f473376    r25_top_tile_tree.rst
+r26    tile   release, GDS        +7.6       0           +3.0       0         0      not taken    8245209    r26_release_1_0.rst
+r26    top    release, GDS        +5.0       0           +2.0       0         0      not taken    8245209    r26_release_1_0.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -59,4 +61,4 @@ thread counts, with the same figures at every stage and at sign-off. The ``r18``
 ECO stage had left 179 nets without detailed wires. The ``r19`` figures are a partial sign-off run's on the routed top of ``r18``
 with the ECO stage of ``dbbd650``; its later full run gave SIGNOFF OPEN with
 only that hold miss. The ``r20`` figures are its full sign-off run's
-(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. The ``r21`` figures are sign-off's. The ``r22`` figures are a sign-off run's that was stopped after its slack check failed on hold (``runs/r22_top_rebudget.rst``). ``r23`` and ``r24`` ran the hold stage on ``r22``'s database; their figures are the stage's own extraction with the flow SDC, and ``r24``'s database was not saved. The ``r25`` figures are its sign-off run's (SIGNOFF PASS). Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. The ``r21`` figures are sign-off's. The ``r22`` figures are a sign-off run's that was stopped after its slack check failed on hold (``runs/r22_top_rebudget.rst``). ``r23`` and ``r24`` ran the hold stage on ``r22``'s database; their figures are the stage's own extraction with the flow SDC, and ``r24``'s database was not saved. The ``r25`` figures are its sign-off run's (SIGNOFF PASS). The ``r26`` figures are the release run's sign-off at both levels (``make signoff`` from an empty build folder, SIGNOFF PASS with ``--release``). Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

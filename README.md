@@ -26,8 +26,13 @@ databases.
 
 ## Status
 
-Both levels are signed off on the one rebudgeted constraint set, at 12
-threads, and flat timing meets every figure in all eight placements:
+Release 1.0 is signed off: `make signoff` ran from an empty build folder
+in one go on `8245209` with the release bars (run `r26`, 9,610 s), and gave
+**SIGNOFF PASS dbf_tile** and **SIGNOFF PASS dbf_top** with `--release`,
+every own check passed, and flat timing met in all eight placements
+(`runs/r26_release_1_0.rst`). The tile repeated `r21` exactly; the top
+repeated `r25` up to global routing and came out within 1 ps of it. The
+runs before the release, both on the one rebudgeted constraint set:
 
 - **Tile `r21`: SIGNOFF PASS dbf_tile**, 28 checks, in `func` and `shift` at
   SS, TT and FF. Setup +7.63 ps at SS, hold +3.01 ps at FF, IR drop 0.442%
@@ -42,9 +47,6 @@ threads, and flat timing meets every figure in all eight placements:
 - **Flat timing on `r25` with `r21`**: 1,092 figures at SS, TT and FF in
   `func` and `shift`, none below 0 (worst +4.2 ps, the top's reset and scan
   inputs at SS; `doc/budget.rst`, After).
-- **Release runs**: SIGNOFF PASS dbf_tile with `--release` on `4636ad3`
-  (figures equal to `r21`). The release section below says what the
-  release run of `make signoff` gave.
 
 The rebudget removed every flat miss of the first budget: SI of a chain's
 first flop is unobservable in `func` (SE is held at 0), but `SDFHx1`'s
@@ -53,15 +55,10 @@ setup on the scan joints as false there, with the proof in the SDC and the
 budget record. The element inputs' hold moved into the tile (minimum input
 delay -20 ps). `signoff/pending` is empty.
 
-The design is not yet signed off in the specification's sense of one `make
-signoff` run from an empty build folder: the tile's sign-off comes from the
-`make signoff` run of `43727fa`, and the top's from its steps run one by
-one on `f473376` (see Open).
-
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`). The tile `r21` was built with the flow and constraints
-of `43727fa`, the top `r25` with those of `f473376` (the same constraints,
-a new tree stage), each in a clean worktree of its commit. CI (`.ci/run`)
+in `runs/runs.rst`). The release run `r26` was made on `8245209`; the tile
+`r21` was built with the flow and constraints of `43727fa` and the top `r25`
+with those of `f473376`, each in a clean worktree of its commit. CI (`.ci/run`)
 passed in full in a fresh clone of `f473376` with an empty HOME (15 steps,
 1,120 s).
 
@@ -74,27 +71,28 @@ passed in full in a fresh clone of `f473376` with an empty HOME (15 steps,
 | slew, tile | 320 ps | met | sign-off, r21 |
 | routing, tile | no overflow, no marker | 0 overflow, 0 markers | r21 |
 | static IR drop, tile | 0.5% | 0.442% (worse net) | sign-off, r21 |
-| setup, top, extracted, SS | >= 0 | +5.00 ps | sign-off, r25 |
-| hold, top, extracted, every corner | >= 0 | +1.13 ps at FF, +3.58 ps at SS | sign-off, r25 |
-| slew, top | 320 ps | met | sign-off, r25 (`electrical`) |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r25; sign-off, r25 |
-| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | sign-off, r25 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips 8.5 / 11.5 / 17.1 ps, beam 2.6 / 6.6 / 10.0 ps at SS / TT / FF (farthest register) | r25, `make top-arrivals` |
+| setup, top, extracted, SS | >= 0 | +4.98 ps (r25: +5.00) | sign-off, r26 |
+| hold, top, extracted, every corner | >= 0 | +1.99 ps at FF, +3.38 ps at SS (r25: +1.13, +3.58) | sign-off, r26 |
+| slew, top | 320 ps | met | sign-off, r26 (`electrical`) |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r26; sign-off, r26 |
+| static IR drop, top | 2.5% | 2.04% VDD, 1.87% VSS | sign-off, r26 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips 8.6 / 11.4 / 17.0 ps, beam 2.5 / 6.6 / 10.0 ps at SS / TT / FF (farthest register) | r26, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r25 |
-| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r25 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r26 |
+| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r26 |
 | tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.0%, 17,037.3 um2 | `check-targets`, r17; sign-off, r21 |
-| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r25 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r25 |
-| SLVT share | at most 28% per level | tile 10.7%, top 7.4% of cells | `check-targets`, r21 and r25 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r26 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r26 |
+| SLVT share | at most 28% per level | tile 10.7%, top 7.5% of cells | `check-targets`, r26 |
 | tile size | planned 46,000 cells (first estimate 27,000) | 45,906 synthesized | r17 |
 | spine size | planned 54,400 cells (first estimate 18,000) | 54,377 synthesized (54,368 by sign-off's count) | r18 |
 | RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
-| mutants, tile | 26 of 30, 14 of 20 | 100%, control 90% | sign-off, r21 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r25 |
-| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS | r21, r25 |
-| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +4.2 ps | `make flat-timing`, r25 with r21 |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (r21: control 90%) | sign-off, r26 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off, r26 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS, both with `--release` | r26 (and r21, r25) |
+| `make signoff` from an empty build folder | within 5 h | 9,610 s (2.67 h), 12 steps passed | r26 |
+| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +3.6 ps (u_tile7 element inputs, hold FF) | `make flat-timing`, r26 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -120,6 +118,9 @@ Changes after freeze:
 
 Closed:
 
+- **Release 1.0** (`r26`): `make signoff SIGNOFF_FLAGS=--release` from an
+  empty build folder on `8245209`, in one go, 9,610 s: SIGNOFF PASS at both
+  levels with `--release`, and every own check passed.
 - Specification, interface description, design-review table, budget record
   with the rebudget's before and after columns, and the integration notes
   (`doc/`).
@@ -183,13 +184,12 @@ Closed:
 
 Open:
 
-- **`make signoff` in one go, within 5 hours.** No run has yet gone from an
-  empty build folder to both verdicts in one go. The step times of `r21`
-  and `r25` at 12 threads give a critical path of about 5.9 hours: tile
-  synthesis and layout to views about 1.9 h, top layout to arrivals about
-  2.2 h (detailed routing 59 minutes, the hold-repair stage 9 minutes), top
-  sign-off 1.4 h (85 minutes) and the plan targets. Over the 5 hours asked;
-  the release section says what the release run took.
+- **Detailed routing of the top does not repeat exactly.** The release
+  run repeated `r25` up to global routing and differed from detailed routing
+  on (top setup +4.98 against +5.00 ps, hold at FF +1.99 against +1.13 ps,
+  one hold buffer more). The cause is not traced. The committed hand-off is
+  that of `r21` and `r25`, so `make handoff-check` on a new build differs in
+  the top's files (GDS digest, netlist, flat-timing table).
 - **Row drives merged in synthesis.** The top's four row drives hold
   equal registers, and the flat synthesis keeps one set of them (417 flops
   fewer than with the units kept), so all eight tiles are driven from the
@@ -199,8 +199,8 @@ Open:
   corner times the memories with the typical view (with a 10% derate), and
   every figure that depends on them (memory paths, power, IR drop at the
   3 mW per SRAM of the plan) is an estimate.
-- **Small margins at the top.** Setup +5.00 ps and hold +1.13 ps at FF
-  (`r25`), and flat timing's worst +4.2 ps: within one threshold swap of a
+- **Small margins at the top.** Setup +4.98 ps and hold +1.99 ps at FF
+  (`r26`), and flat timing's worst +3.6 ps: within one threshold swap of a
   miss. A change at the top needs flat timing again.
 - **Memory of the top's routing.** The top's detailed routing takes about
   25 GB; beside the top's sign-off and two flat-timing sessions it was
@@ -208,12 +208,28 @@ Open:
 
 ## Release 1.0
 
-The release candidate is the commit that adds this section. Its release run
-is `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in a
-clean checkout, at the thread counts of the reference runs, which makes
-both levels from the committed files, runs `signoff run --release` at each
-level and the own checks. Until that run has ended, its verdicts and step
-times are not in this README; `runs/release_1_0.rst` records them.
+The release commit is `8245209`. Its release run `r26` is `make signoff
+SIGNOFF_FLAGS=--release` in a clean worktree of that commit with an empty
+build folder, at the reference thread counts (layout at 12 threads), alone
+on the 15-core, 48 GB machine (`runs/r26_release_1_0.rst`):
+
+- **SIGNOFF PASS dbf_tile** (29 checks passed) and **SIGNOFF PASS dbf_top**
+  (30 checks passed), both with `--release`.
+- 9,610 s in one go, within the 5 hours asked: tile layout 2,616 s, top
+  layout 4,298 s, top sign-off 2,678 s on the critical path; the tile's
+  sign-off (996 s), the scan, four-state, floorplan and flat-timing checks
+  and the plan targets beside them or after, all passed.
+- Tile: setup +7.63 ps at SS, hold +3.01 ps at FF, IR drop 0.442%, 61.14 mW,
+  views bit for bit those of `r21`.
+- Top: setup +4.98 ps at SS, hold +1.99 ps at FF, IR drop 2.04% / 1.87%,
+  516.56 mW, 0 routing markers, transmit-bus latency 10 and 10 cycles,
+  partial sum to beam 6 cycles.
+- Flat timing: 1,092 figures at SS, TT and FF in `func` and `shift`, none
+  below 0 (worst +3.6 ps, `u_tile7`'s element inputs, hold at FF).
+
+The record compares every figure of the table above with this run. What is
+closed and open is listed above; the open items stand for release 1.0 as
+well. The tools the release needs are those under Use.
 
 ## Use
 
