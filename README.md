@@ -59,8 +59,8 @@ Figures come from the runs named in the table (records in `runs/`, commits
 in `runs/runs.rst`). The release run `r26` was made on `8245209`; the tile
 `r21` was built with the flow and constraints of `43727fa` and the top `r25`
 with those of `f473376`, each in a clean worktree of its commit. CI (`.ci/run`)
-passed in full in a fresh clone of `f473376` with an empty HOME (15 steps,
-1,120 s).
+passed in full in a fresh clone of `8245209` with an empty HOME (15 steps,
+620 s).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
