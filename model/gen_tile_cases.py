@@ -662,7 +662,7 @@ def flips(taps):
     run.set_config(0, 11, 1, True)
     base = run.base()
     first_sets(run, base)
-    frames = 17
+    frames = 21
     run.end = base + 608 + FRAME * frames + 8
     run.traffic(base, base, run.end, mode="mixed")
     run.tones_for_frames(base, 0, frames + 2, step=0x0B17)
@@ -709,7 +709,15 @@ def flips(taps):
         weight_word(flip + delay, element, 15)
         weight_word(flip + delay + 4, 3 - element, 15)
         weight_word(flip + delay + 8, element, run.rng.randrange(15))
-    run.swap(weight_flip(14) - 64, 0)
+
+    # two transfers to one channel 15 word, 4 edges apart from the flip edge on: the later one's
+    # weights must stand in all four beams
+    for index, delay in enumerate([0, 1, 2, 3]):
+        flip = weight_flip(14 + index)
+        run.swap(flip - 64, 0)
+        weight_word(flip + delay, index, 15)
+        weight_word(flip + delay + 4, index, 15)
+    run.swap(weight_flip(18) - 64, 0)
     return run
 
 

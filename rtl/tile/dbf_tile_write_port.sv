@@ -45,6 +45,7 @@ module dbf_tile_write_port (
   logic [6:0]  late_address;
   logic [47:0] late_data;
   logic        late_bank;
+  logic        late_replaced;        // the second word being written is newer than the held one
 
   // CAPTURE
   always_ff @(posedge clk) begin
@@ -92,9 +93,13 @@ module dbf_tile_write_port (
   // WEIGHT WRITE
   // A transfer accepted from the flip edge on writes the bank that the weighting still reads up
   // to WeightSwitch. Its first word is never read there, but the second word of channel 15 is,
-  // so that word waits in the late register until the reads have left the bank. Transfers are
-  // four cycles apart, so a free write cycle comes within two edges.
+  // so that word waits in the late register until the reads have left the bank. A newer
+  // transfer's words are written first; if its second word goes to the held word's address, the
+  // held word is dropped, since it is the older one. Otherwise the held word is written in the
+  // free cycle that comes within four edges of WeightSwitch, transfers being four cycles apart.
   assign word_late = transfer_bank == weight_bank;
+  assign late_replaced = late_valid && late_bank == transfer_bank
+    && late_address == {transfer_address, 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,6 +126,9 @@ module dbf_tile_write_port (
       weight_write_enable <= transfer_bank ? 2'b10 : 2'b01;
       weight_write_address <= {transfer_address, 1'b1};
       weight_write_data <= transfer_data[95:48];
+      if (late_replaced) begin
+        late_valid <= 1'b0;
+      end
     end else if (late_valid && late_bank != weight_bank) begin
       weight_write_enable <= late_bank ? 2'b10 : 2'b01;
       weight_write_address <= late_address;
