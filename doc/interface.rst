@@ -226,6 +226,10 @@ Tile write port
   cycles after each swap, which is longer than the 256-cycle frame plus the
   tile's acceptance latency.
 - A transfer accepted at the flip edge itself lands in the new shadow bank.
+- Transfers to one word land in the order of acceptance, so the word holds
+  the last one's data. This holds also where the second word of the earlier
+  transfer waits for the weighting to leave the bank (channel 15, accepted
+  up to three edges after a flip).
 
 Tile RAMs
 ~~~~~~~~~
