@@ -2,8 +2,8 @@ Cayenne-DBF integration notes
 =============================
 
 ``dbf_top`` is handed over as one hard block of 385.236 x 470.560 um (run
-``r25``). It holds eight copies of the hardened element tile ``dbf_tile``
-(run ``r21``) in two columns of four around the spine: tiles 0 to 3 in the
+``r29``). It holds eight copies of the hardened element tile ``dbf_tile``
+(run ``r29``) in two columns of four around the spine: tiles 0 to 3 in the
 west column, mirrored (MY), and tiles 4 to 7 in the east column as drawn
 (R0), row 0 at the north. Elements enter on the west and east edges, the
 transmit bus enters both columns at the south edge and leaves at the north
@@ -53,16 +53,16 @@ Outline
 ================================  ===========================================  =====
 quantity                          value                                        run
 ================================  ===========================================  =====
-die                               385.236 x 470.560 um, core inset 1.08 um     r25
-tile outline                      165.186 x 103.140 um                         r21
-west tiles (MY)                   x 4.950 to 170.136 um                        r25
-east tiles (R0)                   x 215.184 to 380.370 um                      r25
-rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r25
-spine                             45.048 um between the columns                r25
-channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r25
-column-end strips                 20.016 um south, 19.996 um north             r25
-port columns                      3.870 um west, 3.786 um east (core to tile)  r25
-steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r25
+die                               385.236 x 470.560 um, core inset 1.08 um     r29
+tile outline                      165.186 x 103.140 um                         r29
+west tiles (MY)                   x 4.950 to 170.136 um                        r29
+east tiles (R0)                   x 215.184 to 380.370 um                      r29
+rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r29
+spine                             45.048 um between the columns                r29
+channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r29
+column-end strips                 20.016 um south, 19.996 um north             r29
+port columns                      3.870 um west, 3.786 um east (core to tile)  r29
+steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r29
 ================================  ===========================================  =====
 
 Pins
@@ -102,7 +102,7 @@ Transmit bus
 The bus (``tx[95:0]`` data, ``tx[96]`` valid, ``tx[103:97]`` tag) passes the
 south strip register, two stages in each of the four tiles and the north
 strip register, 10 cycles port to port in both columns (top bench in the
-sign-off of ``r25``). Only the valid bit is reset, by ``rst_n``.
+sign-off of ``r29``). Only the valid bit is reset, by ``rst_n``.
 
 =============  ======  ======  =====  ================  ==================
 port           edge    y (um)  layer  x of bit 0 (um)   x of bit 103 (um)
@@ -118,14 +118,14 @@ east to west, and the east column's runs west to east. Each port pin stands
 at the x of the end tile's pin that it faces, and each tile's ``tx_out``
 at the x of the next tile's ``tx_in`` across the channel: 0.000 um worst
 offset over the 416 port pins and the 624 pin pairs in the six channels
-(``r25``). The bus therefore lands on two bands of 19.776 um at the south
+(``r29``). The bus therefore lands on two bands of 19.776 um at the south
 edge, and leaves from the same two at the north edge. Every bit's position is in
 ``handoff/pins/tx_bus.txt``.
 
 Tile pins
 ~~~~~~~~~
 
-The tile's edges in R0 (run ``r21``, outline 165.186 x 103.140 um). In MY,
+The tile's edges in R0 (run ``r29``, outline 165.186 x 103.140 um). In MY,
 as in the west column, west and east swap and x becomes 165.186 - x, so the
 bus bits run the other way.
 
@@ -149,24 +149,24 @@ Keep-outs and halos
 -------------------
 
 - The tile's LEF blocks M1 to M6 and the threshold-voltage layers over its
-  whole outline (``r21``), so only M7 and above cross a tile. The top routes
+  whole outline (``r29``), so only M7 and above cross a tile. The top routes
   signals on M2 to M7 and keeps M8 and M9 for power.
-- Inside the tile every memory has a 2 um halo on all sides (``r21``).
+- Inside the tile every memory has a 2 um halo on all sides (``r29``).
 - The six channels between stacked tiles carry hard placement blockages over
-  the tiles' full width (``r25``). They hold only the bus and the grid.
+  the tiles' full width (``r29``). They hold only the bus and the grid.
 - Rows stop at least 2.004 um beside a tile and 3.006 um above and below
-  it, and 2.030 um and 3.032 um from the steering RAM (``r25``). The tile
+  it, and 2.030 um and 3.032 um from the steering RAM (``r29``). The tile
   instances carry no halo of their own in the database.
 - The four column-end strips are exclusive fences from the core edge to the
   end tile, over the tile's width. They hold the bus registers, the gates
   between them and their pins, and the spine cells that placement left
-  there: 866 and 1,015 cells in the west south and north strips, 865 and
-  504 in the east (``r25``).
+  there: 877 and 825 cells in the west south and north strips, 861 and
+  497 in the east (``r29``).
 
 Power
 -----
 
-The grid of the top (``r25``), VDD and VSS alike:
+The grid of the top (``r29``), VDD and VSS alike:
 
 ======  ===  ==========  ==================  ========  =========================================
 layer   dir  width (um)  pitch per net (um)  straps    use
@@ -181,7 +181,7 @@ M9      V    1.400       5.0                 76, 77    whole die, the block's su
 
 The M7 pitch is the distance between the two columns' supply-pin centres
 divided by 21, so that a VDD and a VSS strap straddle each tile's pin
-centre in both columns. The tile's own grid (``r21``) has M1 and M2 rails at
+centre in both columns. The tile's own grid (``r29``) has M1 and M2 rails at
 0.54 um, M5 straps 0.12 um wide at 5.4 um over the logic and 1.08 um over the
 memories, and M6 straps 0.288 um wide at 5.4 um, which are its supply pins.
 
@@ -189,7 +189,7 @@ Bumps
 ~~~~~
 
 The IR-drop figures assume this bump grid, from the top's sign-off
-configuration (``r25``): a VDD bump every 50 um from (25, 25) um and a VSS
+configuration (``r29``): a VDD bump every 50 um from (25, 25) um and a VSS
 bump every 50 um from (50, 50) um, so the two nets form one staggered grid.
 Each bump has a 16 um pad and feeds every M9 strap of its net under the pad
 at points 2 um apart.
@@ -201,9 +201,9 @@ VDD   72     (25, 25) um    1,944
 VSS   63     (50, 50) um    2,268
 ====  =====  =============  =======================
 
-The static IR drop is 2.04% on VDD (14.3 mV, in ``u_tile5``) and 1.87% on
-VSS (13.1 mV, in ``u_tile3``) at the top (``r25``, limit 2.5%), and 0.42% on
-VDD and 0.44% on VSS in the tile (``r21``, limit 0.5%), both with ideal
+The static IR drop is 2.06% on VDD (14.4 mV, in ``u_tile5``) and 1.88% on
+VSS (13.2 mV, in ``u_tile3``) at the top (``r29``, limit 2.5%), and 0.42% on
+VDD and 0.44% on VSS in the tile (``r29``, limit 0.5%), both with ideal
 supplies at the bump points. The two levels' shares add to the 3% of the
 specification. A bump grid coarser than 50 um or a different stagger
 invalidates these figures.
@@ -214,18 +214,18 @@ Power figure
 =======================  ===========  ======================================================
 figure                   value        basis
 =======================  ===========  ======================================================
-top total                516.51 mW    ``r25``, top bench ``workload`` (20,893 ns), ``func``,
+top total                520.31 mW    ``r29``, top bench ``workload`` (20,893 ns), ``func``,
                                       TT, ``clk`` at 943 ps and ``pclk`` at 10 ns
-of which tiles           8 x 61.14    each tile at its own sign-off figure (``r21``, tile
+of which tiles           8 x 61.60    each tile at its own sign-off figure (``r29``, tile
                          mW           bench ``workload``, 12,184 ns, TT)
 of which steering RAM    5.98 mW      2.98 mW from its Liberty model and 3 mW estimate
-spine cells and wires    21.40 mW     clock network 9.66, registers 10.35, logic 1.39 mW
-                                      (``r25``)
-tile memories            41.41 mW     26.41 mW from the five Liberty models plus 5 x 3 mW
+spine cells and wires    21.56 mW     clock network 9.83, registers 10.35, logic 1.38 mW
+                                      (``r29``)
+tile memories            41.42 mW     26.42 mW from the five Liberty models plus 5 x 3 mW
 =======================  ===========  ======================================================
 
 Sign-off counts each memory at its Liberty figure plus the plan's estimate
-of 3 mW, so the 41 memories stand for 337.3 mW of the 516.51 mW. The kit's
+of 3 mW, so the 41 memories stand for 337.4 mW of the 520.31 mW. The kit's
 memory models are typical only, and every power and IR figure is therefore an
 estimate. The activity comes from a simulation without cell delays, which
 leaves glitch power out.
@@ -241,36 +241,36 @@ balances them against the spine's registers.
 
 =======  ==========================  ===================  =========================  =====================
 corner   tile insertion, min / max   tile ``clk`` pins    tile registers from the    spine registers from
-         / mid (ps, ``r21``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
-                                     ``r25``)                                        mean (ps, ``r25``)
+         / mid (ps, ``r29``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
+                                     ``r29``)                                        mean (ps, ``r29``)
 =======  ==========================  ===================  =========================  =====================
-SS       219.4 / 276.2 / 247.8       341.5 to 344.3       589.3 to 592.1             594.7
-TT       165.3 / 211.1 / 188.2       276.5 to 280.5       464.7 to 468.7             465.2
-FF       133.7 / 173.9 / 153.8       239.6 to 245.0       393.4 to 398.8             391.4
+SS       211.4 / 284.9 / 248.1       336.2 to 341.8       584.3 to 589.9             585.5
+TT       160.3 / 217.6 / 189.0       266.0 to 278.3       455.0 to 467.3             455.9
+FF       130.9 / 178.6 / 154.7       225.4 to 243.6       380.1 to 398.3             381.7
 =======  ==========================  ===================  =========================  =====================
 
-The steering RAM's clock pin sees 610.5, 477.6 and 402.5 ps. Seen from its
-``clk`` pin, the block's insertion delay is therefore about 595 ps at SS and
-391 ps at FF. Every port budget counts from the mean arrival at the block's
+The steering RAM's clock pin sees 605.7, 474.2 and 399.6 ps. Seen from its
+``clk`` pin, the block's insertion delay is therefore about 586 ps at SS and
+382 ps at FF. Every port budget counts from the mean arrival at the block's
 own registers, so the outside's registers must be clocked at that mean for
 the budgets below to hold.
 
 The column-end and beam-output registers against the mean of all 7,459 spine
-registers (``r25``, ``make top-arrivals``), mean arrival and the farthest
+registers (``r29``, ``make top-arrivals``), mean arrival and the farthest
 register's distance from the spine mean, in ps:
 
 =====================  =====  ================  ================  ================
 group                  count  SS                TT                FF
 =====================  =====  ================  ================  ================
-west north strip       185    592.8 (4.9)       458.5 (9.3)       380.9 (13.0)
-east north strip       106    594.3 (8.5)       460.1 (8.3)       382.5 (12.2)
-west south strip       104    595.1 (2.7)       456.7 (10.4)      377.3 (16.1)
-east south strip       104    594.6 (3.9)       456.3 (11.5)      377.0 (17.1)
-beam outputs           47     592.6 (2.6)       459.1 (6.6)       382.0 (10.0)
-all spine registers    7,459  594.7 (65.3)      465.2 (43.7)      391.4 (34.3)
+west north strip       183    585.3 (2.9)       448.5 (9.8)       369.8 (14.3)
+east north strip       120    585.4 (3.6)       449.2 (9.8)       371.1 (13.6)
+west south strip       104    584.5 (2.6)       450.7 (6.6)       373.6 (9.4)
+east south strip       104    584.7 (1.6)       450.2 (6.5)       373.0 (9.6)
+beam outputs           47     587.3 (3.3)       451.8 (5.3)       373.3 (9.7)
+all spine registers    7,459  585.5 (49.8)      455.9 (34.5)      381.7 (29.1)
 =====================  =====  ================  ================  ================
 
-Every strip and beam register lies within 17.1 ps of the mean, against the
+Every strip and beam register lies within 14.3 ps of the mean, against the
 47 ps of the plan.
 
 Reset and start-up
@@ -324,10 +324,10 @@ tile. Both are held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
 =====  =====  ============================================  ======  =======  ===========
 chain  clock  order                                         flops   lockup   ``scan_out``
 =====  =====  ============================================  ======  =======  ===========
-0, 2   clk    west column, ``u_tile3`` to ``u_tile0``       6,600   3        north edge
-1, 3   clk    west column, ``u_tile3`` to ``u_tile0``       6,604   3        north edge
-4, 6   clk    east column, ``u_tile7`` to ``u_tile4``       6,600   3        north edge
-5, 7   clk    east column, ``u_tile7`` to ``u_tile4``       6,604   3        north edge
+0      clk    west column, ``u_tile3`` to ``u_tile0``       6,656   3        north edge
+1 - 3  clk    west column, ``u_tile3`` to ``u_tile0``       6,660   3        north edge
+4      clk    east column, ``u_tile7`` to ``u_tile4``       6,656   3        north edge
+5 - 7  clk    east column, ``u_tile7`` to ``u_tile4``       6,660   3        north edge
 8, 9   clk    spine ``clk`` flops, west and middle third    2,478   0        south edge
 10     clk    spine ``clk`` flops, east third, inverting    2,479   0        south edge
 11     pclk   spine ``pclk`` flops                          88      0        south edge
@@ -337,9 +337,9 @@ Chain ``n`` of a column runs through chain ``n`` of each of its four tiles,
 south to north, and every ``scan_in`` pin is on the south edge. A lockup
 latch (``DLLx1``, transparent while ``clk`` is low) stands at each of the
 three joints of a column chain, 24 in all. The tile's four chains hold
-1,650, 1,651, 1,650 and 1,651 flops (6,602 in ``r21``). The top has 60,339
+1,664, 1,665, 1,665 and 1,665 flops (6,659 in ``r29``). The top has 60,795
 flops on its twelve chains. ``make check-scan-top`` shifted 200 bits through
-every chain of the ``r25`` database with no mismatch. Chain 10 delivers the
+every chain of the ``r29`` database with no mismatch. Chain 10 delivers the
 complement of what was shifted in.
 
 Timing budgets
@@ -370,13 +370,14 @@ APB reset           ``presetn``                                   none   943 max
 In ``shift`` every port has 5,000 ps. The APB bridge is the only crossing
 between the clocks, bounded to 943 ps each way with no hold check.
 
-Flat timing of both levels with extracted parasitics (top ``r25``, tile
-``r21`` in every placement, six sessions at SS, TT and FF in ``func`` and
-``shift``) gives the bus registers in the strips 142.3 ps (west) and
-163.9 ps (east) of setup slack from the input ports and 261.6 and 286.5 ps
-to the output ports, with at least 23.9 ps of hold. The beam outputs have
-266.8 ps of setup slack and 26.3 ps of hold. The least margin at the top's
-ports is the hold of the reset and scan inputs, 4.2 ps at SS in ``func``.
+Flat timing of both levels with extracted parasitics (top and tile of
+``r29``, the tile in every placement, six sessions at SS, TT and FF in
+``func`` and ``shift``) gives the bus registers in the strips 129.0 ps (west)
+and 161.4 ps (east) of setup slack from the input ports and 259.2 and
+275.4 ps to the output ports, with at least 18.5 ps of hold. The beam outputs
+have 270.0 ps of setup slack and 22.3 ps of hold. The least margin at the
+top's ports is the hold of the element inputs, 7.0 ps at FF in ``shift``
+(7.9 ps in ``func``).
 
 Tile budget
 ~~~~~~~~~~~
@@ -400,7 +401,7 @@ u_tile6    east, R0   -36.0 (reset and scan)    +2.8 (elements)
 u_tile7    east, R0   +61.1 (reset and scan)    +4.6 (elements)
 =========  =========  ========================  =======================
 
-**Tile budget after the rebudget.** The tile views of ``r21`` carry the
+**Tile budget after the rebudget.** The tile views from ``r21`` on carry the
 rebudgeted set, one for ``func`` and ``shift`` and for all eight placements
 (Cayenne-DBF port budgets, Rebudget). It differs from the first budget in two
 places:
@@ -416,50 +417,48 @@ places:
   SDC makes the same exception through the Q pins of its 24 lockup latches.
 
 Every other group keeps 471.5 ps (max) and 0 ps (min) in ``func`` and
-5,000 ps in ``shift``. Flat timing on this set (top ``r25``, tile ``r21``),
+5,000 ps in ``shift``. Flat timing on this set (top and tile of ``r29``),
 worst port slack per placement over the six sessions in ps:
 
 =========  =========  ========================  =======================
 tile       placement  worst setup               worst hold
 =========  =========  ========================  =======================
-u_tile0    west, MY   +97.4 (reset and scan)    +12.9 (elements)
-u_tile1    west, MY   +118.4 (elements)         +11.4 (elements)
-u_tile2    west, MY   +119.0 (reset and scan)   +9.4 (elements)
-u_tile3    west, MY   +48.9 (reset and scan)    +6.6 (elements)
-u_tile4    east, R0   +96.6 (reset and scan)    +12.9 (elements)
-u_tile5    east, R0   +119.1 (elements)         +11.0 (elements)
-u_tile6    east, R0   +119.1 (elements)         +10.2 (elements)
-u_tile7    east, R0   +54.9 (reset and scan)    +4.8 (elements)
+u_tile0    west, MY   +59.9 (reset and scan)    +7.0 (elements)
+u_tile1    west, MY   +7.7 (reset and scan)     +19.8 (partial sums)
+u_tile2    west, MY   +26.0 (reset and scan)    +13.5 (elements)
+u_tile3    west, MY   +30.6 (reset and scan)    +14.5 (elements)
+u_tile4    east, R0   +56.1 (reset and scan)    +7.7 (elements)
+u_tile5    east, R0   +84.3 (reset and scan)    +25.6 (partial sums)
+u_tile6    east, R0   +4.0 (reset and scan)     +14.2 (elements)
+u_tile7    east, R0   +27.2 (reset and scan)    +15.1 (elements)
 =========  =========  ========================  =======================
 
-None of the table's 1,092 figures is below 0. The least inside a tile is the
-element inputs' hold in ``u_tile7``, 4.8 ps at FF in ``shift``.
+None of the table's 1,092 figures is below 0. The least at a tile port is
+the setup of ``u_tile6``'s reset and scan inputs, 4.0 ps at SS in ``func``.
+The least of all is a path inside each tile, the correlator's
+``low_sum_i[24]`` to ``accumulator2_i[24]``, 3.0 to 3.1 ps of hold at FF in
+``func`` (2.18 ps in the tile's own sign-off).
 
 The full table by port group and session is ``handoff/top/flat_timing.txt``.
 It names ``build/dbf_top`` and ``build/dbf_tile`` as its inputs, which held
-``r25`` and ``r21`` at the time (Cayenne-DBF port budgets, After).
+the databases of ``r29`` at the time (Cayenne-DBF port budgets, After).
 ``make handoff`` checks the table's form but cannot check those inputs.
 
 Open items
 ----------
 
-- **Hand-off of the mended RTL.** This hand-off and these notes are of
-  release 1.0 (tile ``r21``, top ``r25``), whose RTL had five defects against
-  the interface that the current RTL mends. Run ``r28`` laid out both levels on
-  the current RTL, and the hand-off is to be regenerated from it (``make
-  handoff HANDOFF_TILE_RUN=r28 HANDOFF_TOP_RUN=r28``) with these notes'
-  figures. Until then ``make handoff-check`` on a new build differs.
 - **Memory models.** The kit's memory models are typical only, so the
   memory timing at SS and FF, the power and the IR drop are estimates.
-- **Top margin.** The top signs off with small margins of its own, +5.00 ps
-  of setup at SS and +1.13 ps of hold at FF (``r25``).
+- **Margins.** Both levels sign off with small margins of their own: the
+  top +6.75 ps of setup at SS and +3.96 ps of hold at FF, the tile +5.72 ps
+  of setup at SS and +2.18 ps of hold at FF (``r29``).
 
 The top's hold at FF and the rebudget (see Timing budgets) are no longer
 open. The mutants that survive sign-off change nothing at the ports that the
 benches see, and each one's equivalence proof is kept in ``tests/proofs`` and
 run by ``make proofs``. The planned sizes
 were corrected to 46,000 cells a tile and 54,400 for the top (Cayenne-DBF
-design plan, Levels), against 45,906 and 54,377 synthesized.
+design plan, Levels), against 46,581 and 54,779 synthesized (``r29``).
 
 Regenerating the hand-off
 -------------------------
@@ -470,7 +469,12 @@ runs must be named. The build folders default to ``build/dbf_tile`` and
 ``HANDOFF_TOP_BUILD`` and ``HANDOFF_SCAN_LOG`` among them), so a kept run
 folder can be handed over as well. This hand-off was written by::
 
-    make handoff HANDOFF_TILE_RUN=r21 HANDOFF_TOP_RUN=r25 HANDOFF_TILE_COMMIT=43727fa HANDOFF_TOP_COMMIT=f473376
+    make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29 HANDOFF_COMMIT=1c9fa19
+
+in a clean worktree of ``1c9fa19`` whose ``build`` held run ``r29``
+(``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder), with
+``build/scan_top.log`` taken from that run's step log of ``make
+check-scan-top`` without make's directory lines.
 
 The commit defaults to ``HEAD`` (``HANDOFF_COMMIT`` sets both levels), and the
 target refuses a tree with uncommitted changes under ``rtl/``, ``flow/`` or

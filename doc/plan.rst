@@ -20,16 +20,17 @@ Levels
 =================  ========  ==================  ==============  ==============  ======
 level              module    instances           planned cells   synthesized     macros
 =================  ========  ==================  ==============  ==============  ======
-tile (hardened)    dbf_tile  u_tile0 to u_tile7  46,000          46,195 (r27)    5
-top (spine, ends)  dbf_top   1                   54,400          54,779 (r27)    1
-total                                            about 422,000   424,339         41
+tile (hardened)    dbf_tile  u_tile0 to u_tile7  46,000          46,581 (r29)    5
+top (spine, ends)  dbf_top   1                   54,400          54,779 (r29)    1
+total                                            about 422,000   427,427         41
 =================  ========  ==================  ==============  ==============  ======
 
 The planned sizes are corrected from synthesis at ``TAPS = 6``. The first
 runs at this ``TAPS`` (``r02`` and ``r05``) gave 46,257 and 54,468 cells,
 the frozen RTL gave 45,906 and 54,377 (runs ``r17`` and ``r18``), and the
 RTL after the mend of the write port, correlator, correction block and bridge
-gives 46,195 and 54,779 (run ``r27``). The top's count includes its eight tile instances, which the total leaves out.
+gives 46,581 and 54,779 (run ``r29``; 46,195 and 54,779 in ``r27`` before the
+last write-port change). The top's count includes its eight tile instances, which the total leaves out.
 The planned sizes replace the first estimate of 27,000 cells a tile and
 18,000 for the spine, which the design exceeds by 1.7 and 3.0 times.
 Placement with repair adds about 7% to the tile (49,562 cells in run
