@@ -12,53 +12,57 @@ the calibration loop, the SECDED steering-weight store and the APB4 port
 
 ![Routed tile](doc/images/dbf_tile_routed.png)
 
-The routed tile (run `r28`): spine edge west, element inputs east, the
+The routed tile (run `r29`): spine edge west, element inputs east, the
 history RAM in the north-east corner, the two weight RAMs west of the
 transmit-bus band on the centre line, and the reorder and coefficient RAMs
 east of it, each memory under its own dense M5 straps.
 
 ![Routed top](doc/images/dbf_top_routed.png)
 
-The routed top (run `r28`): the west column (tiles 0 to 3, MY) and the east
+The routed top (run `r29`): the west column (tiles 0 to 3, MY) and the east
 column (tiles 4 to 7, R0) around the spine with the steering RAM, and the
 column-end strips at both ends. `make pictures` draws both from the routed
 databases.
 
 ## Status
 
-The current RTL mends five defects found against the interface after
-release 1.0 (`57ba9da`, `9a87aa1`; see RTL freeze below), and run `r28` laid
-out both levels on it.
+The current RTL mends six defects found against the interface after release
+1.0 (`57ba9da`, `9a87aa1` and `abab95f`; see RTL freeze below). Run `r29` is
+`make signoff SIGNOFF_FLAGS=--release` in a clean worktree of `1c9fa19` with
+an empty build folder, in one go (9,802 s, `runs/r29_release_run.rst`):
 
-- **Tile `r28`: SIGNOFF PASS dbf_tile** with `--release`, 29 checks, in
-  `func` and `shift` at SS, TT and FF. Setup +5.67 ps at SS, hold +4.42 ps,
-  IR drop 0.442% against 0.5%, 61.51 mW, on the outline frozen at `r17`
-  (utilization 0.523). Flow of `e3572b7` (`runs/r28_rtl_change.rst`).
-- **Top `r28`: SIGNOFF PASS dbf_top** with `--release`, 30 checks. After routing, the ECO
-  stage's threshold swaps left -9.47 ps at SS on multiplier registers of the
-  update engine. Placement had put them into the west north strip, whose
-  fence gives them the strip's clock, 80 ps ahead of the row 0 registers that
-  launch their paths, and their data paths are SLVT already. A setup repair in
-  the hold stage got to -1.63 ps (3 ps asked, every move), stopped on RSZ-0074
-  (10 ps asked) and got to -3.28 ps on one endpoint (10 ps asked, without
-  buffering). A new skew ECO stage on the routed database then took that
-  register's clock leaf buffer, which drives update-engine registers only,
-  from L to R: setup +4.41 ps at SS and hold +5.53 ps at FF on the flow SDC.
-  At sign-off: setup +4.41 ps at SS, hold +4.29 ps, IR drop 2.06% / 1.88%
-  against 2.5%, 519.83 mW. Flow of `9fa75bc`.
-- **Flat timing on `r28`**: 1,092 figures at SS, TT and FF in `func` and
-  `shift`, none below 0 (worst +4.3 ps, the spine's own hold at TT). The
-  scan shift of the top (12 chains, 60,795 flops) and `check-targets`
-  passed.
+- **Tile `r29`: SIGNOFF PASS dbf_tile** with `--release`, 29 checks, in
+  `func` and `shift` at SS, TT and FF. Setup +5.72 ps at SS, hold +2.18 ps at
+  FF, IR drop 0.443% against 0.5%, 61.60 mW, on the outline frozen at `r17`
+  (utilization 0.525 at the floorplan).
+- **Top `r29`: SIGNOFF PASS dbf_top** with `--release`, 30 checks. Setup
+  +6.75 ps at SS, hold +3.96 ps at FF, IR drop 2.06% / 1.88% against 2.5%,
+  520.31 mW. The ECO stage left -5.93 ps on a multiplier register of the
+  update engine in the west north strip; the hold stage's setup repair
+  closed it, and the skew ECO stage found nothing to do.
+- **Flat timing on `r29`**: 1,092 figures at SS, TT and FF in `func` and
+  `shift`, none below 0 (worst +3.0 ps, a hold path inside each tile's
+  correlator at FF). The scan shift of the top (12 chains, 60,795 flops),
+  the tile's scan, four-state and floorplan checks and `check-targets`
+  passed in the same run.
+- The hand-off (`handoff/`) and the integration notes (`doc/handoff.rst`)
+  are regenerated from `r29`, and the layout pictures are drawn from it.
 - Release 1.0 (run `r26` on `8245209`, SIGNOFF PASS at both levels with
   `--release`, `runs/r26_release_1_0.rst`) stands for the RTL before the mend.
 
-The runs also found four faults of the flow, each mended and recorded in
-`runs/r27_rtl_change_first.rst` and `runs/r28_rtl_change.rst`:
+The first attempt at `abab95f` (`r29a`) stopped in the tile's ECO stage:
+after 15 threshold swaps the route of 39 nets kept 139 spacing markers
+between clock nets that carry the tree builder's double-spacing rule and the
+supply rails. The stage now drops that rule from the routed clock nets before
+its route, as the top's hold stage does since `r24` (`1c9fa19`), and the
+release run started again from an empty build folder.
 
-- The tile floorplan sized the die from the synthesized area, so the 289
-  new cells grew it past the plan's 17,050 um2 and the top past its 181,300
-  um2 (`r27`). The outline is now the frozen one, and the utilization moves
+Runs `r27` and `r28` found further faults of the flow, each mended and
+recorded in `runs/r27_rtl_change_first.rst` and `runs/r28_rtl_change.rst`:
+
+- The tile floorplan sized the die from the synthesized area, so new cells
+  grew it past the plan's 17,050 um2 and the top past its 181,300 um2
+  (`r27`). The outline is now the frozen one, and the utilization moves
   instead.
 - The top's tree stage could leave a strip's H-tree buffers beyond the die
   edge (`r27`), and now moves them onto the edge rows before legalization.
@@ -66,6 +70,10 @@ The runs also found four faults of the flow, each mended and recorded in
   when no cell changed its footprint, and now routes every net left without
   wires. The tile's grid ECO stage judged a removed via stack again in its
   second check, and now judges only the stacks it keeps.
+- The top's setup miss on the update engine's multiplier registers (`r28`)
+  is repaired in the hold stage ahead of hold repair, and a skew ECO stage
+  (`5_6_skew_eco`) can take a capture clock leaf buffer one threshold
+  slower; in `r29` it swapped none.
 
 The rebudgeted constraint set of release 1.0 is unchanged: SI of a chain's
 first flop is unobservable in `func` (SE is held at 0), but `SDFHx1`'s
@@ -74,44 +82,44 @@ setup on the scan joints as false there, with the proof in the SDC and the
 budget record. `signoff/pending` is empty.
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`). The tile of `r28` was built with the flow of `e3572b7`
-and the top with that of `9fa75bc`, in one worktree, each stage restarted
-from the saved database before it once its fix was in; `make signoff` did
-not run in one go on them. CI (`.ci/run`) passed in a fresh clone of
-`74e1d70` with an empty HOME (16 steps, 721 s); the commits after it change
-the top's flow after routing and the documents, which CI does not run.
+in `runs/runs.rst`); every `r29` figure is of `1c9fa19`. The commits after
+it change only the hand-off, the documents and the run records. CI
+(`.ci/run`) passed in a fresh clone of `c6813c6` with an empty HOME (16
+steps, 490 s). The record check passed at both levels against
+`runs/signoff.csv` as it stood (the figures of `r28`), so the file was not
+renewed.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | +2.0 ps | r13 |
 | clk, top, after placement, SS | WNS >= -47 ps | +0.1 ps | r18, flow SDC |
-| setup, tile, extracted, SS | >= 0 | +5.67 ps | sign-off, r28 |
-| hold, tile, extracted, every corner | >= 0 | +4.42 ps | sign-off, r28 |
-| slew, tile | 320 ps | met | sign-off, r28 |
-| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r28 |
-| static IR drop, tile | 0.5% | 0.442% (worse net) | sign-off, r28 |
-| setup, top, extracted, SS | >= 0 | +4.41 ps | sign-off, r28 |
-| hold, top, extracted, every corner | >= 0 | +4.29 ps (+5.53 ps at FF, +7.23 ps at SS) | sign-off, r28 |
-| slew, top | 320 ps | met | sign-off, r28 (`electrical`) |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r28; sign-off, r28 |
-| static IR drop, top | 2.5% | 2.06% VDD, 1.88% VSS | sign-off, r28 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips 8.2 / 8.9 / 11.2 ps, beam 2.3 / 4.0 / 7.6 ps at SS / TT / FF (farthest register) | r28, `make top-arrivals` |
+| setup, tile, extracted, SS | >= 0 | +5.72 ps | sign-off, r29 |
+| hold, tile, extracted, every corner | >= 0 | +2.18 ps (FF) | sign-off, r29 |
+| slew, tile | 320 ps | met | sign-off, r29 |
+| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r29 |
+| static IR drop, tile | 0.5% | 0.443% (worse net) | sign-off, r29 |
+| setup, top, extracted, SS | >= 0 | +6.75 ps | sign-off, r29 |
+| hold, top, extracted, every corner | >= 0 | +3.96 ps (FF) | sign-off, r29 |
+| slew, top | 320 ps | met | sign-off, r29 (`electrical`) |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r29; sign-off, r29 |
+| static IR drop, top | 2.5% | 2.06% VDD, 1.88% VSS | sign-off, r29 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips 3.6 / 9.8 / 14.3 ps, beam 3.3 / 5.3 / 9.7 ps at SS / TT / FF (farthest register) | r29, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r28 |
-| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r28 |
-| tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.3%, 17,037.3 um2 | outline frozen at r17; utilization of r28's floorplan; sign-off, r28 |
-| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r28 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r28 |
-| SLVT share | at most 28% per level | tile 11.7%, top 10.5% of cells | `check-targets`, r28 |
-| tile size | planned 46,000 cells (first estimate 27,000) | 46,195 synthesized (46,190 by sign-off's count) | r27, r28 |
-| spine size | planned 54,400 cells (first estimate 18,000) | 54,779 synthesized | r27, r28 |
-| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r17 and r20 |
-| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, r28 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 0, 90, 107, each proved in `tests/proofs`) | sign-off, r28 |
-| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS, both with `--release` | r28 (release 1.0: r26) |
-| `make signoff` from an empty build folder | within 5 h | 9,610 s (2.67 h), 12 steps passed, on release 1.0; not repeated on the current commit | r26 |
-| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +4.3 ps (the spine's own hold at TT) | `make flat-timing`, r28 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r29 |
+| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r29 |
+| tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.5%, 17,037.3 um2 | outline frozen at r17; utilization of r29's floorplan; sign-off, r29 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r29 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r29 |
+| SLVT share | at most 28% per level | tile 9.6%, top 10.6% of cells | `check-targets`, r29 |
+| tile size | planned 46,000 cells (first estimate 27,000) | 46,581 synthesized (46,576 by sign-off's count) | r29 |
+| spine size | planned 54,400 cells (first estimate 18,000) | 54,779 synthesized | r29 |
+| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r29 |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, r29 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 0, 90, 107, each proved in `tests/proofs`) | sign-off, r29 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS, both with `--release` | r29 (release 1.0: r26) |
+| `make signoff` from an empty build folder | within 5 h | 9,802 s (2.72 h), 12 steps passed, on `1c9fa19` | r29 |
+| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +3.0 ps (hold inside each tile's correlator at FF) | `make flat-timing`, r29 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -141,6 +149,12 @@ Changes after freeze:
   more. In the spine, clearing LOOP_ENABLE stops a correction round, and the
   bridge's reply registers load only with the acknowledge. Both levels were
   laid out again (`r27`, `r28`).
+- `abab95f`: a weight transfer accepted at a flip edge or the edge after
+  holds its second word of channel 15 until the weighting leaves the bank; a
+  newer transfer to the same word 4 cycles later wrote both its words first,
+  and the held older word then overwrote the newer one. The held word is now
+  dropped when the newer second word goes to the same address. Both levels
+  were laid out again (`r29`).
 
 ## Closed and open
 
@@ -154,9 +168,18 @@ Closed:
   new parts of the top tests `loop` (LOOP_ENABLE cleared inside a round) and
   `resets` (`rst_n` around a K read's reply). The interface and the plan
   state the mended behaviour and the statements they lacked.
-- **Tile and top `r28`: SIGNOFF PASS dbf_tile and SIGNOFF PASS dbf_top**
-  with `--release` on the mended RTL, flat timing and every own check
-  passed. The tile's record figures were renewed in a run of their own first.
+- **The held weight word** (`abab95f`): the tile case `flips` gains four
+  flips with two transfers to one channel 15 word, 4 edges apart, from the
+  flip edge and the three edges after it. On the earlier RTL it fails (tag
+  62 of element 0's beam 2 with the older weights); on this RTL every tile
+  case passes. The interface states that transfers to one word land in the
+  order of acceptance.
+- **`make signoff` in one go on the current RTL**: run `r29` at `1c9fa19`
+  from an empty build folder, SIGNOFF PASS dbf_tile and SIGNOFF PASS dbf_top
+  with `--release`, flat timing and every own check passed (9,802 s).
+- **Hand-off of the mended RTL**: `handoff/` and `doc/handoff.rst` from
+  `r29` (`make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29
+  HANDOFF_COMMIT=1c9fa19`).
 - Mutant proofs on the mended RTL: `top_90` at its new line, `top_107` (the
   old `top_105`, now by a much shorter k-induction), and `tile_104` retired
   because the tile case `flips` catches the nearest mutation.
@@ -202,7 +225,7 @@ Closed:
   (`make size-breakdown`); the hand-off check (`make handoff-check`).
 - Planned sizes: 46,000 cells a tile and 54,400 for the top, the corrected
   figures of the locked limits, with the per-unit breakdown in the plan
-  (46,195 and 54,779 synthesized on the mended RTL).
+  (46,581 and 54,779 synthesized in `r29`).
 - **Top sign-off on the rebudgeted set**: `r25`, SIGNOFF PASS dbf_top.
   The misses of `r22` (hold -2.5 ps at FF on row 1's element inputs) came
   from the tree stage, which gave row 1's tile pins a delay buffer on the
@@ -210,9 +233,8 @@ Closed:
   (`runs/r25_top_tile_tree.rst`). The hold-repair stage's route that did
   not converge in `r23` came from the clock roots' routing rule, which the
   stage now takes off before its route (`r24`, 35 markers to 0).
-- Hand-off views of release 1.0 from tile `r21` and top `r25`, and the
-  integration notes on those runs (`doc/handoff.rst`); see Open for the
-  mended RTL.
+- Hand-off views of release 1.0 from tile `r21` and top `r25` (now
+  replaced by those of `r29`, see above).
 - Plan targets on `r25` with `r21`: `check-targets` passed every target,
   with the top's IR-drop share from the sign-off of `r25`.
 - `make signoff` runs the tile's layout beside the top's synthesis and the
@@ -227,19 +249,16 @@ Open:
 - **Spine registers in the strip fences.** The tree stage groups sinks by
   fence, so spine registers that placement puts inside a strip's fence take
   the strip's tree, 80 ps ahead of the row trees (the north strips' groups
-  hold 194 and 119 registers against the 104 bus registers of a south
-  strip). In `r28` this made the update engine's worst setup path, which the
-  hold stage's setup repair and the skew ECO stage closed at +4.41 ps. The
-  fix to try next gives such registers the tree of their row band.
-- **Hand-off.** `handoff/` and `doc/handoff.rst` are still those of release
-  1.0 (tile `r21`, top `r25`), that is of the RTL before the mend, and
-  `make handoff-check` on a new build differs. They are to be regenerated
-  from `r28`.
-- **`make signoff` in one go on the current commit** has not run. The tile
-  and the top of `r28` were built in steps, each stage restarted once its
-  fix was in.
-- **Tile utilization.** On the frozen outline the tile starts at 52.3%
-  utilization (0.523) against the 52% of the specification; the outline
+  hold 183 and 120 registers in `r29` against the 104 bus registers of a
+  south strip). This makes the update engine's worst setup path after the
+  ECO stage (-9.47 ps in `r28`, -5.93 ps in `r29`), which the hold stage's
+  setup repair closes (+6.75 ps in `r29`). The fix to try next gives such
+  registers the tree of their row band.
+- **Small hold margins.** The tile signs off with +2.18 ps of hold at FF
+  (`r29`, a correlator path), and flat timing reads +3.0 ps on it; the top
+  with +3.96 ps.
+- **Tile utilization.** On the frozen outline the tile starts at 52.5%
+  utilization (0.525) against the 52% of the specification; the outline
   itself keeps to the plan's 17,050 um2 and the top's 181,300 um2.
 - **APB request fields.** The `pclk` half resets its request registers on
   `presetn` while the `clk` half may be copying them. They are stable in
@@ -261,7 +280,7 @@ Open:
   every figure that depends on them (memory paths, power, IR drop at the
   3 mW per SRAM of the plan) is an estimate.
 - **Memory of the top's routing.** The top's detailed routing takes about
-  25 GB (24.7 GB in `r28`); beside the top's sign-off and two flat-timing
+  25 GB (24.4 GB in `r29`, 27.2 GB in its hold stage); beside the top's sign-off and two flat-timing
   sessions it was killed once (run `r23`). `make signoff` never runs them
   side by side.
 
