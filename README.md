@@ -179,7 +179,8 @@ Closed:
   with `--release`, flat timing and every own check passed (9,802 s).
 - **Hand-off of the mended RTL**: `handoff/` and `doc/handoff.rst` from
   `r29` (`make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29
-  HANDOFF_COMMIT=1c9fa19`).
+  HANDOFF_COMMIT=1c9fa19`); `make handoff-check` at `e3dd25b` on that run's
+  build folder passed (14 files match).
 - Mutant proofs on the mended RTL: `top_90` at its new line, `top_107` (the
   old `top_105`, now by a much shorter k-induction), and `tile_104` retired
   because the tile case `flips` catches the nearest mutation.
