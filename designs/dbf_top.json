@@ -67,6 +67,7 @@
       "+test=resets",
       "+test=engine",
       "+test=saturation",
+      "+test=array",
       "+test=ecc",
       "+test=apb",
       "+test=loop",

@@ -274,6 +274,32 @@ def saturation_program(rng):
     return program
 
 
+def array_tags():
+    # one tag of every channel, the beams in turn
+    return [BEAMS * channel + channel % BEAMS for channel in range(CHANNELS)]
+
+
+def array_program(rng):
+    # one element of every tile on each of these tags, so all eight partial sums of a tag are
+    # weighted and every row of the array sum adds a pair of live tiles
+    program = []
+    for j, tag in enumerate(array_tags()):
+        for tile in range(TILES):
+            element = TILE_ELEMENTS * tile + (j + tile) % TILE_ELEMENTS
+            program.append((steer_address(element, tag // BEAMS, tag % BEAMS), pair_word(random_pair(rng, 24000))))
+    return program
+
+
+def live_tiles(channels, weights, frame, tag):
+    # tiles whose partial sum of this tag is not zero
+    count = 0
+    for tile in range(TILES):
+        bank = weights[TILE_ELEMENTS * tile:TILE_ELEMENTS * (tile + 1)]
+        if weight_frame(bank, channels[tile][frame])[tag] != (0, 0):
+            count += 1
+    return count
+
+
 # CORRECTION LOOP
 
 @dataclass
@@ -536,6 +562,8 @@ def main():
         "saturation": saturation_program(rng),
         "loop": loop_program(EXACT_LOOP),
         "loop_drift": loop_program(DRIFT_LOOP),
+        # a generator of its own, so that the other programs keep their draws
+        "array": array_program(random.Random(20261224)),
     }
     for name, program in programs.items():
         sizes["top_prog_%s.hex" % name] = write_hex("top_prog_%s.hex" % name, program_lines(program))
@@ -547,6 +575,7 @@ def main():
         "b2": programs["table_a"] + programs["table_b"] + programs["table_b2"],
         "ecc": programs["ecc"],
         "saturation": programs["saturation"],
+        "array": programs["array"],
     }
     beams = {}
     for name, program in configs.items():
@@ -558,7 +587,7 @@ def main():
     zero = [[(0, 0)] * (CHANNELS * BEAMS)] * FRAMES
     # a single changed word (b2, ecc) moves one beam-channel, which a frame can leave unchanged
     pairs = [("a", None, 1.0), ("a", "b", 1.0), ("b", "b2", 0.9), ("a", "ecc", 0.9), ("a", "saturation", 1.0),
-             ("b2", "b2_coef2", 1.0)]
+             ("b2", "b2_coef2", 1.0), ("array", "a", 1.0)]
     for first, second, fraction in pairs:
         least = fraction * (FRAMES - 8)
         other = zero if second is None else beams[second]
@@ -571,6 +600,16 @@ def main():
     print("frames 8 to %d where saturated and wrapped weights differ: %d" % (FRAMES - 1, count))
     if count < FRAMES - 8:
         raise RuntimeError("the saturation case does not tell saturated from wrapped weights")
+
+    # Tables a and b weight two elements on each of 32 tags, both in one row, so the array sum's
+    # chain never adds two live rows. The array case must have all eight partial sums live.
+    array_weights = engine_weights(configs["array"])
+    full = sum(1 for f in range(8, FRAMES) for tag in array_tags()
+               if live_tiles(channels, array_weights, f, tag) == TILES)
+    print("array case: %d of %d tag words in frames 8 to %d with eight live partial sums"
+          % (full, (FRAMES - 8) * len(array_tags()), FRAMES - 1))
+    if full < 0.95 * (FRAMES - 8) * len(array_tags()):
+        raise RuntimeError("the array case has too few tags with eight live partial sums")
 
     settings, corner = loop_elements(EXACT_LOOP, coefs, True)
     tone = tone_windows(EXACT_LOOP, settings)

@@ -7,8 +7,8 @@ module dbf_top_tb;
   localparam int FRAMES = 160;           // frames of beam expectations and of the traffic stream
   localparam longint WINDOWS = 336 * 16;  // windows of the longest element stream
   localparam int TAGS = 64;
-  localparam int CONFIGS = 7;
-  localparam int PROGRAMS = 7;
+  localparam int CONFIGS = 8;
+  localparam int PROGRAMS = 8;
   localparam int PROGRAM_WORDS = 256;
   localparam int ROUNDS_LIMIT = 24;
   localparam int LOOP_LINES = 1 + ELEMENTS + (ROUNDS_LIMIT + 1) * ELEMENTS;
@@ -74,6 +74,7 @@ module dbf_top_tb;
   localparam int CFG_ECC = 4;
   localparam int CFG_SAT = 5;
   localparam int CFG_B2_COEF2 = 6;
+  localparam int CFG_ARRAY = 7;
   localparam int PROG_TABLE_A = 0;
   localparam int PROG_TABLE_B = 1;
   localparam int PROG_TABLE_B2 = 2;
@@ -81,10 +82,12 @@ module dbf_top_tb;
   localparam int PROG_SAT = 4;
   localparam int PROG_LOOP = 5;
   localparam int PROG_LOOP_DRIFT = 6;
+  localparam int PROG_ARRAY = 7;
   localparam logic [15:0] PROGRAM_END = 16'hFFFF;
 
-  string config_names[CONFIGS] = '{"zero", "a", "b", "b2", "ecc", "saturation", "b2_coef2"};
-  string program_names[PROGRAMS] = '{"table_a", "table_b", "table_b2", "ecc", "saturation", "loop", "loop_drift"};
+  string config_names[CONFIGS] = '{"zero", "a", "b", "b2", "ecc", "saturation", "b2_coef2", "array"};
+  string program_names[PROGRAMS] = '{"table_a", "table_b", "table_b2", "ecc", "saturation", "loop", "loop_drift",
+                                     "array"};
 
   logic [767:0] element_windows [WINDOWS];
   logic [39:0]  beam_expect [CONFIGS * FRAMES * TAGS];
@@ -1180,6 +1183,18 @@ module dbf_top_tb;
     check_clean_status();
   endtask
 
+  // TEST: ARRAY SUM
+  // Tables a and b weight two elements of one row on a tag, so the running sum adds one live
+  // row at a time. Here one element of every tile is weighted on one tag of each channel, so
+  // every row's pair and the whole carry-save chain add live partial sums in every frame.
+  task automatic test_array();
+    upload_coefs(0);
+    table_live(PROG_ARRAY, CFG_ARRAY);
+    wait_config(CFG_ARRAY, 16, 18 * FRAME_EDGES);
+    stop_engine();
+    check_clean_status();
+  endtask
+
   // TEST: APB AND REGISTERS
   task automatic test_apb();
     logic [31:0] data;
@@ -1678,6 +1693,7 @@ module dbf_top_tb;
       "resets":     watchdog_frames = 110;
       "engine":     watchdog_frames = 130;
       "saturation": watchdog_frames = 80;
+      "array":      watchdog_frames = 100;
       "ecc":        watchdog_frames = 100;
       "apb":        watchdog_frames = 40;
       "loop":       watchdog_frames = 150;
@@ -1699,6 +1715,7 @@ module dbf_top_tb;
       "resets":     test_resets();
       "engine":     test_engine();
       "saturation": test_saturation();
+      "array":      test_array();
       "ecc":        test_ecc();
       "apb":        test_apb();
       "loop":       test_loop();

@@ -174,6 +174,18 @@ Closed:
   62 of element 0's beam 2 with the older weights); on this RTL every tile
   case passes. The interface states that transfers to one word land in the
   order of acceptance.
+- **The array sum with every row live**: the top test `array` weights one
+  element of every tile on one tag of each channel, so all eight partial
+  sums of those tags are live and every row of the carry-save chain adds a
+  live pair. The steering tables of the other runs weight two elements of
+  one row on a tag, so there the chain never adds two live rows, and an OR in
+  place of the second XOR of `row1_sum_i` or `row1_sum_q` in
+  `dbf_array_sum` passes all of them; it fails `array` at the first frame of
+  the new table. The same OR on the row 2 and row 0 sums, and an XOR or OR
+  in place of an AND of the row 1 and row 2 carries, fail `array` as well
+  (scratch runs of each, not kept). `make cases` writes the test's program
+  and beams and stops unless at least 95% of its tag words in frames 8 to
+  159 have eight live partial sums (2,424 of 2,432).
 - **`make signoff` in one go on the current RTL**: run `r29` at `1c9fa19`
   from an empty build folder, SIGNOFF PASS dbf_tile and SIGNOFF PASS dbf_top
   with `--release`, flat timing and every own check passed (9,802 s).
