@@ -2,8 +2,8 @@ Cayenne-DBF integration notes
 =============================
 
 ``dbf_top`` is handed over as one hard block of 385.236 x 470.560 um (run
-``r29``). It holds eight copies of the hardened element tile ``dbf_tile``
-(run ``r29``) in two columns of four around the spine: tiles 0 to 3 in the
+``r30``). It holds eight copies of the hardened element tile ``dbf_tile``
+(run ``r30``) in two columns of four around the spine: tiles 0 to 3 in the
 west column, mirrored (MY), and tiles 4 to 7 in the east column as drawn
 (R0), row 0 at the north. Elements enter on the west and east edges, the
 transmit bus enters both columns at the south edge and leaves at the north
@@ -53,16 +53,16 @@ Outline
 ================================  ===========================================  =====
 quantity                          value                                        run
 ================================  ===========================================  =====
-die                               385.236 x 470.560 um, core inset 1.08 um     r29
-tile outline                      165.186 x 103.140 um                         r29
-west tiles (MY)                   x 4.950 to 170.136 um                        r29
-east tiles (R0)                   x 215.184 to 380.370 um                      r29
-rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r29
-spine                             45.048 um between the columns                r29
-channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r29
-column-end strips                 20.016 um south, 19.996 um north             r29
-port columns                      3.870 um west, 3.786 um east (core to tile)  r29
-steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r29
+die                               385.236 x 470.560 um, core inset 1.08 um     r30
+tile outline                      165.186 x 103.140 um                         r30
+west tiles (MY)                   x 4.950 to 170.136 um                        r30
+east tiles (R0)                   x 215.184 to 380.370 um                      r30
+rows 0 to 3, lower edge           y 347.424, 238.320, 129.168, 20.016 um       r30
+spine                             45.048 um between the columns                r30
+channels between stacked tiles    5.964, 6.012, 6.012 um (north to south)      r30
+column-end strips                 20.016 um south, 19.996 um north             r30
+port columns                      3.870 um west, 3.786 um east (core to tile)  r30
+steering RAM                      x 192.812 to 213.142, y 283.968 to 450.568   r30
 ================================  ===========================================  =====
 
 Pins
@@ -102,7 +102,7 @@ Transmit bus
 The bus (``tx[95:0]`` data, ``tx[96]`` valid, ``tx[103:97]`` tag) passes the
 south strip register, two stages in each of the four tiles and the north
 strip register, 10 cycles port to port in both columns (top bench in the
-sign-off of ``r29``). Only the valid bit is reset, by ``rst_n``.
+sign-off of ``r30``). Only the valid bit is reset, by ``rst_n``.
 
 =============  ======  ======  =====  ================  ==================
 port           edge    y (um)  layer  x of bit 0 (um)   x of bit 103 (um)
@@ -118,14 +118,14 @@ east to west, and the east column's runs west to east. Each port pin stands
 at the x of the end tile's pin that it faces, and each tile's ``tx_out``
 at the x of the next tile's ``tx_in`` across the channel: 0.000 um worst
 offset over the 416 port pins and the 624 pin pairs in the six channels
-(``r29``). The bus therefore lands on two bands of 19.776 um at the south
+(``r30``). The bus therefore lands on two bands of 19.776 um at the south
 edge, and leaves from the same two at the north edge. Every bit's position is in
 ``handoff/pins/tx_bus.txt``.
 
 Tile pins
 ~~~~~~~~~
 
-The tile's edges in R0 (run ``r29``, outline 165.186 x 103.140 um). In MY,
+The tile's edges in R0 (run ``r30``, outline 165.186 x 103.140 um). In MY,
 as in the west column, west and east swap and x becomes 165.186 - x, so the
 bus bits run the other way.
 
@@ -149,24 +149,24 @@ Keep-outs and halos
 -------------------
 
 - The tile's LEF blocks M1 to M6 and the threshold-voltage layers over its
-  whole outline (``r29``), so only M7 and above cross a tile. The top routes
+  whole outline (``r30``), so only M7 and above cross a tile. The top routes
   signals on M2 to M7 and keeps M8 and M9 for power.
-- Inside the tile every memory has a 2 um halo on all sides (``r29``).
+- Inside the tile every memory has a 2 um halo on all sides (``r30``).
 - The six channels between stacked tiles carry hard placement blockages over
-  the tiles' full width (``r29``). They hold only the bus and the grid.
+  the tiles' full width (``r30``). They hold only the bus and the grid.
 - Rows stop at least 2.004 um beside a tile and 3.006 um above and below
-  it, and 2.030 um and 3.032 um from the steering RAM (``r29``). The tile
+  it, and 2.030 um and 3.032 um from the steering RAM (``r30``). The tile
   instances carry no halo of their own in the database.
 - The four column-end strips are exclusive fences from the core edge to the
   end tile, over the tile's width. They hold the bus registers, the gates
   between them and their pins, and the spine cells that placement left
   there: 877 and 825 cells in the west south and north strips, 861 and
-  497 in the east (``r29``).
+  497 in the east (``r30``).
 
 Power
 -----
 
-The grid of the top (``r29``), VDD and VSS alike:
+The grid of the top (``r30``), VDD and VSS alike:
 
 ======  ===  ==========  ==================  ========  =========================================
 layer   dir  width (um)  pitch per net (um)  straps    use
@@ -181,7 +181,7 @@ M9      V    1.400       5.0                 76, 77    whole die, the block's su
 
 The M7 pitch is the distance between the two columns' supply-pin centres
 divided by 21, so that a VDD and a VSS strap straddle each tile's pin
-centre in both columns. The tile's own grid (``r29``) has M1 and M2 rails at
+centre in both columns. The tile's own grid (``r30``) has M1 and M2 rails at
 0.54 um, M5 straps 0.12 um wide at 5.4 um over the logic and 1.08 um over the
 memories, and M6 straps 0.288 um wide at 5.4 um, which are its supply pins.
 
@@ -189,7 +189,7 @@ Bumps
 ~~~~~
 
 The IR-drop figures assume this bump grid, from the top's sign-off
-configuration (``r29``): a VDD bump every 50 um from (25, 25) um and a VSS
+configuration (``r30``): a VDD bump every 50 um from (25, 25) um and a VSS
 bump every 50 um from (50, 50) um, so the two nets form one staggered grid.
 Each bump has a 16 um pad and feeds every M9 strap of its net under the pad
 at points 2 um apart.
@@ -202,8 +202,8 @@ VSS   63     (50, 50) um    2,268
 ====  =====  =============  =======================
 
 The static IR drop is 2.06% on VDD (14.4 mV, in ``u_tile5``) and 1.88% on
-VSS (13.2 mV, in ``u_tile3``) at the top (``r29``, limit 2.5%), and 0.42% on
-VDD and 0.44% on VSS in the tile (``r29``, limit 0.5%), both with ideal
+VSS (13.2 mV, in ``u_tile3``) at the top (``r30``, limit 2.5%), and 0.42% on
+VDD and 0.44% on VSS in the tile (``r30``, limit 0.5%), both with ideal
 supplies at the bump points. The two levels' shares add to the 3% of the
 specification. A bump grid coarser than 50 um or a different stagger
 invalidates these figures.
@@ -214,13 +214,13 @@ Power figure
 =======================  ===========  ======================================================
 figure                   value        basis
 =======================  ===========  ======================================================
-top total                520.31 mW    ``r29``, top bench ``workload`` (20,893 ns), ``func``,
+top total                520.31 mW    ``r30``, top bench ``workload`` (20,893 ns), ``func``,
                                       TT, ``clk`` at 943 ps and ``pclk`` at 10 ns
-of which tiles           8 x 61.60    each tile at its own sign-off figure (``r29``, tile
+of which tiles           8 x 61.60    each tile at its own sign-off figure (``r30``, tile
                          mW           bench ``workload``, 12,184 ns, TT)
 of which steering RAM    5.98 mW      2.98 mW from its Liberty model and 3 mW estimate
 spine cells and wires    21.56 mW     clock network 9.83, registers 10.35, logic 1.38 mW
-                                      (``r29``)
+                                      (``r30``)
 tile memories            41.42 mW     26.42 mW from the five Liberty models plus 5 x 3 mW
 =======================  ===========  ======================================================
 
@@ -241,8 +241,8 @@ balances them against the spine's registers.
 
 =======  ==========================  ===================  =========================  =====================
 corner   tile insertion, min / max   tile ``clk`` pins    tile registers from the    spine registers from
-         / mid (ps, ``r29``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
-                                     ``r29``)                                        mean (ps, ``r29``)
+         / mid (ps, ``r30``)         at the top (ps,      top's ``clk`` pin (ps)     the top's ``clk`` pin,
+                                     ``r30``)                                        mean (ps, ``r30``)
 =======  ==========================  ===================  =========================  =====================
 SS       211.4 / 284.9 / 248.1       336.2 to 341.8       584.3 to 589.9             585.5
 TT       160.3 / 217.6 / 189.0       266.0 to 278.3       455.0 to 467.3             455.9
@@ -256,7 +256,7 @@ own registers, so the outside's registers must be clocked at that mean for
 the budgets below to hold.
 
 The column-end and beam-output registers against the mean of all 7,459 spine
-registers (``r29``, ``make top-arrivals``), mean arrival and the farthest
+registers (``r30``, ``make top-arrivals``), mean arrival and the farthest
 register's distance from the spine mean, in ps:
 
 =====================  =====  ================  ================  ================
@@ -337,9 +337,9 @@ Chain ``n`` of a column runs through chain ``n`` of each of its four tiles,
 south to north, and every ``scan_in`` pin is on the south edge. A lockup
 latch (``DLLx1``, transparent while ``clk`` is low) stands at each of the
 three joints of a column chain, 24 in all. The tile's four chains hold
-1,664, 1,665, 1,665 and 1,665 flops (6,659 in ``r29``). The top has 60,795
+1,664, 1,665, 1,665 and 1,665 flops (6,659 in ``r30``). The top has 60,795
 flops on its twelve chains. ``make check-scan-top`` shifted 200 bits through
-every chain of the ``r29`` database with no mismatch. Chain 10 delivers the
+every chain of the ``r30`` database with no mismatch. Chain 10 delivers the
 complement of what was shifted in.
 
 Timing budgets
@@ -371,7 +371,7 @@ In ``shift`` every port has 5,000 ps. The APB bridge is the only crossing
 between the clocks, bounded to 943 ps each way with no hold check.
 
 Flat timing of both levels with extracted parasitics (top and tile of
-``r29``, the tile in every placement, six sessions at SS, TT and FF in
+``r30``, the tile in every placement, six sessions at SS, TT and FF in
 ``func`` and ``shift``) gives the bus registers in the strips 129.0 ps (west)
 and 161.4 ps (east) of setup slack from the input ports and 259.2 and
 275.4 ps to the output ports, with at least 18.5 ps of hold. The beam outputs
@@ -417,7 +417,7 @@ places:
   SDC makes the same exception through the Q pins of its 24 lockup latches.
 
 Every other group keeps 471.5 ps (max) and 0 ps (min) in ``func`` and
-5,000 ps in ``shift``. Flat timing on this set (top and tile of ``r29``),
+5,000 ps in ``shift``. Flat timing on this set (top and tile of ``r30``),
 worst port slack per placement over the six sessions in ps:
 
 =========  =========  ========================  =======================
@@ -441,7 +441,7 @@ The least of all is a path inside each tile, the correlator's
 
 The full table by port group and session is ``handoff/top/flat_timing.txt``.
 It names ``build/dbf_top`` and ``build/dbf_tile`` as its inputs, which held
-the databases of ``r29`` at the time (Cayenne-DBF port budgets, After).
+the databases of ``r30`` at the time (Cayenne-DBF port budgets, After).
 ``make handoff`` checks the table's form but cannot check those inputs.
 
 Open items
@@ -451,14 +451,14 @@ Open items
   memory timing at SS and FF, the power and the IR drop are estimates.
 - **Margins.** Both levels sign off with small margins of their own: the
   top +6.75 ps of setup at SS and +3.96 ps of hold at FF, the tile +5.72 ps
-  of setup at SS and +2.18 ps of hold at FF (``r29``).
+  of setup at SS and +2.18 ps of hold at FF (``r30``).
 
 The top's hold at FF and the rebudget (see Timing budgets) are no longer
 open. The mutants that survive sign-off change nothing at the ports that the
 benches see, and each one's equivalence proof is kept in ``tests/proofs`` and
 run by ``make proofs``. The planned sizes
 were corrected to 46,000 cells a tile and 54,400 for the top (Cayenne-DBF
-design plan, Levels), against 46,581 and 54,779 synthesized (``r29``).
+design plan, Levels), against 46,581 and 54,779 synthesized (``r30``).
 
 Regenerating the hand-off
 -------------------------
@@ -469,9 +469,9 @@ runs must be named. The build folders default to ``build/dbf_tile`` and
 ``HANDOFF_TOP_BUILD`` and ``HANDOFF_SCAN_LOG`` among them), so a kept run
 folder can be handed over as well. This hand-off was written by::
 
-    make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29 HANDOFF_COMMIT=1c9fa19
+    make handoff HANDOFF_TILE_RUN=r30 HANDOFF_TOP_RUN=r30 HANDOFF_COMMIT=a7058f4
 
-in a clean worktree of ``1c9fa19`` whose ``build`` held run ``r29``
+in a clean worktree of ``a7058f4`` whose ``build`` held run ``r30``
 (``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder), with
 ``build/scan_top.log`` taken from that run's step log of ``make
 check-scan-top`` without make's directory lines.
