@@ -44,6 +44,8 @@ r28    top    mended RTL, GDS     +4.4       0           +4.3       0         0 
 r29a   tile   ECO stage (stop)    +5.7       0           +2.2       0         139    not taken    abab95f    r29_release_run.rst
 r29    tile   release run, GDS    +5.7       0           +2.2       0         0      10,000       1c9fa19    r29_release_run.rst
 r29    top    release run, GDS    +6.8       0           +4.0       0         0      148,218      1c9fa19    r29_release_run.rst
+r30    tile   release run, GDS    +5.7       0           +2.2       0         0      10,000       a7058f4    r30_array_test.rst
+r30    top    release run, GDS    +6.8       0           +4.0       0         0      148,218      a7058f4    r30_array_test.rst
 =====  =====  ==================  =========  ==========  =========  ========  =====  ===========  =========  ===============================
 
 The ``r03`` WNS is the ``clk`` group's, and its TNS is over all groups,
@@ -68,4 +70,4 @@ thread counts, with the same figures at every stage and at sign-off. The ``r18``
 ECO stage had left 179 nets without detailed wires. The ``r19`` figures are a partial sign-off run's on the routed top of ``r18``
 with the ECO stage of ``dbbd650``; its later full run gave SIGNOFF OPEN with
 only that hold miss. The ``r20`` figures are its full sign-off run's
-(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. The ``r21`` figures are sign-off's. The ``r22`` figures are a sign-off run's that was stopped after its slack check failed on hold (``runs/r22_top_rebudget.rst``). ``r23`` and ``r24`` ran the hold stage on ``r22``'s database; their figures are the stage's own extraction with the flow SDC, and ``r24``'s database was not saved. The ``r25`` figures are its sign-off run's (SIGNOFF PASS). The ``r26`` figures are the release run's sign-off at both levels (``make signoff`` from an empty build folder, SIGNOFF PASS with ``--release``). The ``r27`` tile figures are its sign-off's, which failed on the die goal and the record. The ``r28`` tile figures are its release sign-off's (SIGNOFF PASS); the ``r28`` top figures are its release sign-off's (SIGNOFF PASS), after the skew ECO stage. The ``r29a`` tile figures are its ECO stage's own, which stopped on 139 routing markers. The ``r29`` figures are the release run's sign-off at both levels (``make signoff`` from an empty build folder, SIGNOFF PASS with ``--release``). Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.
+(SIGNOFF PASS), on the routed top of ``r18`` with the ECO stage of ``2ef86bc``. The ``r21`` figures are sign-off's. The ``r22`` figures are a sign-off run's that was stopped after its slack check failed on hold (``runs/r22_top_rebudget.rst``). ``r23`` and ``r24`` ran the hold stage on ``r22``'s database; their figures are the stage's own extraction with the flow SDC, and ``r24``'s database was not saved. The ``r25`` figures are its sign-off run's (SIGNOFF PASS). The ``r26`` figures are the release run's sign-off at both levels (``make signoff`` from an empty build folder, SIGNOFF PASS with ``--release``). The ``r27`` tile figures are its sign-off's, which failed on the die goal and the record. The ``r28`` tile figures are its release sign-off's (SIGNOFF PASS); the ``r28`` top figures are its release sign-off's (SIGNOFF PASS), after the skew ECO stage. The ``r29a`` tile figures are its ECO stage's own, which stopped on 139 routing markers. The ``r29`` figures are the release run's sign-off at both levels (``make signoff`` from an empty build folder, SIGNOFF PASS with ``--release``). The ``r30`` figures are its release run's sign-off at both levels, on the bench with the top test ``array``; RTL, constraints and flow are those of ``r29``, and every figure came out the same. Runs ``r01`` and ``r01b`` are at ``TAPS = 8``, the others at ``TAPS = 6``.

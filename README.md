@@ -27,26 +27,31 @@ databases.
 ## Status
 
 The current RTL mends six defects found against the interface after release
-1.0 (`57ba9da`, `9a87aa1` and `abab95f`; see RTL freeze below). Run `r29` is
-`make signoff SIGNOFF_FLAGS=--release` in a clean worktree of `1c9fa19` with
-an empty build folder, in one go (9,802 s, `runs/r29_release_run.rst`):
+1.0 (`57ba9da`, `9a87aa1` and `abab95f`; see RTL freeze below). Run `r30` is
+`make signoff SIGNOFF_FLAGS=--release` in a clean worktree of `a7058f4` with
+an empty build folder, in one go (10,220 s, `runs/r30_array_test.rst`).
+`a7058f4` adds the top test `array` to the bench (see Closed below); RTL,
+constraints and flow are those of run `r29` at `1c9fa19`
+(`runs/r29_release_run.rst`), and every figure of `r30` below equals
+`r29`'s:
 
-- **Tile `r29`: SIGNOFF PASS dbf_tile** with `--release`, 29 checks, in
+- **Tile `r30`: SIGNOFF PASS dbf_tile** with `--release`, 29 checks, in
   `func` and `shift` at SS, TT and FF. Setup +5.72 ps at SS, hold +2.18 ps at
   FF, IR drop 0.443% against 0.5%, 61.60 mW, on the outline frozen at `r17`
   (utilization 0.525 at the floorplan).
-- **Top `r29`: SIGNOFF PASS dbf_top** with `--release`, 30 checks. Setup
+- **Top `r30`: SIGNOFF PASS dbf_top** with `--release`, 30 checks, its
+  bench and gate-level runs with `array` among them. Setup
   +6.75 ps at SS, hold +3.96 ps at FF, IR drop 2.06% / 1.88% against 2.5%,
   520.31 mW. The ECO stage left -5.93 ps on a multiplier register of the
   update engine in the west north strip; the hold stage's setup repair
   closed it, and the skew ECO stage found nothing to do.
-- **Flat timing on `r29`**: 1,092 figures at SS, TT and FF in `func` and
+- **Flat timing on `r30`**: 1,092 figures at SS, TT and FF in `func` and
   `shift`, none below 0 (worst +3.0 ps, a hold path inside each tile's
   correlator at FF). The scan shift of the top (12 chains, 60,795 flops),
   the tile's scan, four-state and floorplan checks and `check-targets`
   passed in the same run.
 - The hand-off (`handoff/`) and the integration notes (`doc/handoff.rst`)
-  are regenerated from `r29`, and the layout pictures are drawn from it.
+  are regenerated from `r30`. The layout pictures are drawn from `r29`.
 - Release 1.0 (run `r26` on `8245209`, SIGNOFF PASS at both levels with
   `--release`, `runs/r26_release_1_0.rst`) stands for the RTL before the mend.
 
@@ -82,44 +87,44 @@ setup on the scan joints as false there, with the proof in the SDC and the
 budget record. `signoff/pending` is empty.
 
 Figures come from the runs named in the table (records in `runs/`, commits
-in `runs/runs.rst`); every `r29` figure is of `1c9fa19`. The commits after
-it change only the hand-off, the documents and the run records. CI
-(`.ci/run`) passed in a fresh clone of `c6813c6` with an empty HOME (16
-steps, 490 s). The record check passed at both levels against
-`runs/signoff.csv` as it stood (the figures of `r28`), so the file was not
-renewed.
+in `runs/runs.rst`); every `r30` figure is of `a7058f4`, every `r29` figure
+of `1c9fa19`. The commits after `a7058f4` change only the hand-off, the
+documents and the run records. CI (`.ci/run`) passed in a fresh clone of
+`a7058f4` with an empty HOME (16 steps, 557 s). The record check passed at
+both levels against `runs/signoff.csv` as it stood (the figures of `r28`),
+so the file was not renewed.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | clk, tile, after placement, SS 0.63 V 100 C | WNS >= -47 ps (5% of 943 ps) | +2.0 ps | r13 |
 | clk, top, after placement, SS | WNS >= -47 ps | +0.1 ps | r18, flow SDC |
-| setup, tile, extracted, SS | >= 0 | +5.72 ps | sign-off, r29 |
-| hold, tile, extracted, every corner | >= 0 | +2.18 ps (FF) | sign-off, r29 |
-| slew, tile | 320 ps | met | sign-off, r29 |
-| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r29 |
-| static IR drop, tile | 0.5% | 0.443% (worse net) | sign-off, r29 |
-| setup, top, extracted, SS | >= 0 | +6.75 ps | sign-off, r29 |
-| hold, top, extracted, every corner | >= 0 | +3.96 ps (FF) | sign-off, r29 |
-| slew, top | 320 ps | met | sign-off, r29 (`electrical`) |
-| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r29; sign-off, r29 |
-| static IR drop, top | 2.5% | 2.06% VDD, 1.88% VSS | sign-off, r29 |
-| column-end and beam registers around the mean clock arrival | within 47 ps | strips 3.6 / 9.8 / 14.3 ps, beam 3.3 / 5.3 / 9.7 ps at SS / TT / FF (farthest register) | r29, `make top-arrivals` |
+| setup, tile, extracted, SS | >= 0 | +5.72 ps | sign-off, r30 |
+| hold, tile, extracted, every corner | >= 0 | +2.18 ps (FF) | sign-off, r30 |
+| slew, tile | 320 ps | met | sign-off, r30 |
+| routing, tile | no overflow, no marker | 0 overflow, 0 markers | r30 |
+| static IR drop, tile | 0.5% | 0.443% (worse net) | sign-off, r30 |
+| setup, top, extracted, SS | >= 0 | +6.75 ps | sign-off, r30 |
+| hold, top, extracted, every corner | >= 0 | +3.96 ps (FF) | sign-off, r30 |
+| slew, top | 320 ps | met | sign-off, r30 (`electrical`) |
+| routing, top | no overflow, no marker | 0 overflow, 0 markers; sign-off `routing` and `drc` met | r30; sign-off, r30 |
+| static IR drop, top | 2.5% | 2.06% VDD, 1.88% VSS | sign-off, r30 |
+| column-end and beam registers around the mean clock arrival | within 47 ps | strips 3.6 / 9.8 / 14.3 ps, beam 3.3 / 5.3 / 9.7 ps at SS / TT / FF (farthest register) | r30, `make top-arrivals` |
 | tile partial sums, sustained | one every 4.0 cycles | 4.0 | tile bench `workload` |
 | beam output, sustained | one every 4.0 cycles | 4.0 | top bench `workload` |
-| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r29 |
-| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r29 |
-| tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.5%, 17,037.3 um2 | outline frozen at r17; utilization of r29's floorplan; sign-off, r29 |
-| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r29 |
-| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r29 |
-| SLVT share | at most 28% per level | tile 9.6%, top 10.6% of cells | `check-targets`, r29 |
-| tile size | planned 46,000 cells (first estimate 27,000) | 46,581 synthesized (46,576 by sign-off's count) | r29 |
-| spine size | planned 54,400 cells (first estimate 18,000) | 54,779 synthesized | r29 |
-| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r29 |
-| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, r29 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 0, 90, 107, each proved in `tests/proofs`) | sign-off, r29 |
-| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS, both with `--release` | r29 (release 1.0: r26) |
-| `make signoff` from an empty build folder | within 5 h | 9,802 s (2.72 h), 12 steps passed, on `1c9fa19` | r29 |
-| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +3.0 ps (hold inside each tile's correlator at FF) | `make flat-timing`, r29 |
+| transmit bus latency, both columns | at most 11, equal | 10 and 10 | top bench, sign-off run of r30 |
+| partial-sum register to beam output | at most 7 cycles | 6 cycles for every tile, measured at the ports | top and tile benches, sign-off run of r30 |
+| tile outline and start utilization | 1.6:1, 52%, at most 17,050 um2 | 165.19 x 103.14 um die (1.602), 52.5%, 17,037.3 um2 | outline frozen at r17; utilization of r30's floorplan; sign-off, r30 |
+| channels between tiles | at most 10 um | 5.96 to 6.01 um | `check-targets`, r30 |
+| bus pin alignment, MY and R0 | aligned | 104 of 104 bits, 0 um offset, six pairs | `check-targets`, r30 |
+| SLVT share | at most 28% per level | tile 9.6%, top 10.6% of cells | `check-targets`, r30 |
+| tile size | planned 46,000 cells (first estimate 27,000) | 46,581 synthesized (46,576 by sign-off's count) | r30 |
+| spine size | planned 54,400 cells (first estimate 18,000) | 54,779 synthesized | r30 |
+| RTL coverage, both levels | 90% lines and branches | pass | sign-off, r30 |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, r30 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 0, 90, 107, each proved in `tests/proofs`) | sign-off, r30 |
+| sign-off, both levels | SIGNOFF PASS | tile PASS, top PASS, both with `--release` | r30 (release 1.0: r26) |
+| `make signoff` from an empty build folder | within 5 h | 10,220 s (2.84 h), 12 steps passed, on `a7058f4` | r30 |
+| flat timing, all placements, SS, TT and FF, `func` and `shift` | every figure >= 0 | 1,092 figures, worst +3.0 ps (hold inside each tile's correlator at FF) | `make flat-timing`, r30 |
 
 Most top figures after the tree use the flow SDC. That SDC differs from
 `func` only in leaving `scan_en` and `test_mode` free.
@@ -186,9 +191,10 @@ Closed:
   (scratch runs of each, not kept). `make cases` writes the test's program
   and beams and stops unless at least 95% of its tag words in frames 8 to
   159 have eight live partial sums (2,424 of 2,432).
-- **`make signoff` in one go on the current RTL**: run `r29` at `1c9fa19`
-  from an empty build folder, SIGNOFF PASS dbf_tile and SIGNOFF PASS dbf_top
-  with `--release`, flat timing and every own check passed (9,802 s).
+- **`make signoff` in one go on the current RTL and bench**: run `r30` at
+  `a7058f4` from an empty build folder, SIGNOFF PASS dbf_tile and SIGNOFF
+  PASS dbf_top with `--release`, flat timing and every own check passed
+  (10,220 s), with the figures of `r29` at `1c9fa19` (9,802 s).
 - **Hand-off of the mended RTL**: `handoff/` and `doc/handoff.rst` from
   `r29` (`make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29
   HANDOFF_COMMIT=1c9fa19`); `make handoff-check` at `e3dd25b` on that run's
@@ -283,6 +289,8 @@ Open:
   samples as one edge is not covered.
 - **Detailed routing of the top does not repeat exactly** (release run
   `r26` against `r25`, from detailed routing on). The cause is not traced.
+  `r30` gave the figures of `r29` at every stage; their routes were not
+  compared.
 - **Row drives merged in synthesis.** The top's four row drives hold
   equal registers, and the flat synthesis keeps one set of them (417 flops
   fewer than with the units kept), so all eight tiles are driven from the
@@ -293,7 +301,7 @@ Open:
   every figure that depends on them (memory paths, power, IR drop at the
   3 mW per SRAM of the plan) is an estimate.
 - **Memory of the top's routing.** The top's detailed routing takes about
-  25 GB (24.4 GB in `r29`, 27.2 GB in its hold stage); beside the top's sign-off and two flat-timing
+  25 GB (24.6 GB in `r30`, 27.5 GB in its hold stage); beside the top's sign-off and two flat-timing
   sessions it was killed once (run `r23`). `make signoff` never runs them
   side by side.
 
