@@ -196,8 +196,8 @@ Closed:
   PASS dbf_top with `--release`, flat timing and every own check passed
   (10,220 s), with the figures of `r29` at `1c9fa19` (9,802 s).
 - **Hand-off of the mended RTL**: `handoff/` and `doc/handoff.rst` from
-  `r29` (`make handoff HANDOFF_TILE_RUN=r29 HANDOFF_TOP_RUN=r29
-  HANDOFF_COMMIT=1c9fa19`); `make handoff-check` at `e3dd25b` on that run's
+  `r30` (`make handoff HANDOFF_TILE_RUN=r30 HANDOFF_TOP_RUN=r30
+  HANDOFF_COMMIT=a7058f4`); `make handoff-check` at `0231d8b` on that run's
   build folder passed (14 files match).
 - Mutant proofs on the mended RTL: `top_90` at its new line, `top_107` (the
   old `top_105`, now by a much shorter k-induction), and `tile_104` retired
